@@ -91,7 +91,7 @@ def read_netlist(path):
 
 
 def clock_tree(instances, directions, macros):
-    """Cells that drive a net on the way to a register's or macro's clock pin."""
+    """Cells that drive a net on the way to a register's or macro's clock pin, and the tree's dummy loads."""
     drivers = {}
     for name, (cell, pins) in instances.items():
         for pin, net in pins.items():
@@ -112,6 +112,10 @@ def clock_tree(instances, directions, macros):
         for pin in ("A", "CLK"):
             if pin in pins and directions[cell].get(pin) == "INPUT":
                 pending.append(pins[pin])
+    for name, (cell, pins) in instances.items():
+        if cell not in macros and any(net in seen and pin not in {"CLK", "clk"} and directions.get(cell, {}).get(pin) == "INPUT"
+                                      for pin, net in pins.items()):
+            tree.add(name)
     return tree
 
 
