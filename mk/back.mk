@@ -54,12 +54,6 @@ eco: $(FLOW_BUILD)/final/lsu.odb
 	$(OPENROAD) -threads 1 -log $(FLOW_BUILD)/logs/eco_apply.log flow/eco_apply.tcl
 	$(stream_gds)
 
-# hand-off views, a timing model in a session for each corner
-views: $(FLOW_BUILD)/final/lsu.gds flow/views.tcl
-	mkdir -p $(FLOW_BUILD)/views $(FLOW_BUILD)/logs
-	VIEW_CORNER=slow $(OPENROAD) -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/logs/views_slow.log flow/views.tcl
-	VIEW_CORNER=fast $(OPENROAD) -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/logs/views_fast.log flow/views.tcl
-
 # insertion delay on the final database, limits from the specification unless given
 check-insertion:
 	$(OPENROAD) -threads $(FLOW_THREADS) scripts/check_insertion.tcl
