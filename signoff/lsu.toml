@@ -149,3 +149,35 @@ reason = "at most two credits return in a cycle and the grant after reset is 16,
 what = "constant_output"
 names = ["axil_bresp[0]", "axil_rresp[0]"]
 reason = "the registers answer OKAY or SLVERR only"
+
+# committed hand-off views, written by flow/views.tcl (make views, then make views-update)
+[[rebuilt]]
+committed = "views/lsu.lef"
+built = "build/lsu/views/lsu.lef"
+
+[[rebuilt]]
+committed = "views/lsu_*.lib"
+built = "build/lsu/views/lsu_*.lib"
+
+[[rebuilt]]
+committed = "views/lsu_func.sdc"
+built = "build/lsu/views/lsu_func.sdc"
+
+[[rebuilt]]
+committed = "views/lsu_shift.sdc"
+built = "build/lsu/views/lsu_shift.sdc"
+
+# the checks of the views, each failing on a damaged copy
+[[fault]]
+name = "lef_pin_layer"
+build = "python3 tests/faults/lef_pin_layer.py views/lsu.lef"
+command = "make check-lef"
+says = "check_lef: FAIL"
+needs = ["build/lsu/final/lsu.def"]
+
+[[fault]]
+name = "model_clock_to_output"
+build = "python3 tests/faults/model_clock_to_output.py views/lsu_ss.lib"
+command = "make compare-views COMPARE_CORNERS=ss"
+says = "compare_views: FAIL"
+needs = ["build/lsu/final/lsu.odb", "build/lsu/final/lsu.spef"]
