@@ -87,6 +87,8 @@ foreach inst [$block getInsts] {
 
 # the clock network, traced back from every clock pin through buffers, inverters and gates
 # Not every net of the tree is typed CLOCK: the port buffer and the repair buffers ahead of the root are not.
+# Every cell on a clock net stays, loads too, since the tree's dummy loads (clkload) have no timed path and
+# would otherwise move the clock arrivals.
 set traced {}
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -99,12 +101,14 @@ set pending [dict values $traced]
 while {[llength $pending]} {
   set net [lindex $pending end]
   set pending [lreplace $pending end end]
+  foreach iterm [$net getITerms] {
+    dict set keep [[$iterm getInst] getName] 1
+  }
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || $driver eq ""} {
     continue
   }
   set inst [$driver getInst]
-  dict set keep [$inst getName] 1
   foreach pin {A CLK} {
     set iterm [$inst findITerm $pin]
     if {$iterm ne "NULL" && $iterm ne "" && [$iterm isInputSignal] && [$iterm getNet] ne "NULL"
