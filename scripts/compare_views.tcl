@@ -232,7 +232,7 @@ foreach kind {setup hold clock_to_output clock_to_output_min} {
     fail "no $kind figure at any port"
   }
   lassign [dict get $worst $kind] difference port ocv_gap
-  puts [format "compare_views: %s %s, model less block at most %+.2f ps (%s); the 5%% derates move the block by up to %.1f ps" \
+  puts [format "compare_views: %s %s, model less block at most %+.2f ps (%s); the derates move the block by up to %.1f ps" \
     [string toupper $corner] $kind $difference $port $ocv_gap]
 }
 puts "compare_views: $compared figures written to $out"

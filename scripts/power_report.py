@@ -22,13 +22,14 @@ def fail(message):
 def group_of(name, cell):
     if cell.startswith("fakeram"):
         return "macros"
-    if re.match(r"(FILLER|TAPCELL|DECAP)", name):
+    if re.match(r"(FILLER|TAPCELL|DECAP)", cell):
         return None
+    prefix = name.split(".")[0].split("[")[0]
+    if re.match(r"(clkbuf|clkload|clock_(?!control$))", prefix):
+        return "clock buffers and their dummy loads"
     if "." in name:
-        return name.split(".")[0].split("[")[0]
-    if re.match(r"(clkbuf|clkload|clock_)", name):
-        return "clock tree at the top level"
-    return "other top-level cells"
+        return prefix
+    return "cells without a unit prefix"
 
 
 def read_groups(path):
@@ -147,7 +148,7 @@ def main():
     signoff = read_groups(args.signoff / "power" / "instances.tsv")
     windows = {key: read_groups(args.windows / f"{key[0]}.{key[1]}.tsv") for key in WINDOWS}
     names = sorted(set(signoff) | {name for groups in windows.values() for name in groups},
-                   key=lambda name: (name == "macros", name.startswith(("clock tree", "other")), name))
+                   key=lambda name: (name == "macros", name.startswith(("clock buffers", "cells without")), name))
     rows = []
     totals = [0.0] * (1 + len(WINDOWS))
     for name in names:
