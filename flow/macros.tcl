@@ -59,9 +59,13 @@ foreach inst $data {
 # so its western column is mirrored and its pins face east. The two halves meet back to back.
 lassign [size_of [lindex $data 0]] data_width data_height
 set channel 20.0
+# Stacked macros stand 12 M4 pitches apart. A data macro's lowest pin lies 48 nm above its edge, and the macro
+# below is one wide M4 obstruction, which wants 72 nm to any wire, so abutted macros leave that pin unreachable.
+set stack_gap 0.576
 set field_left [expr {$core_left + 0.45 * ($core_right - $core_left)}]
 set field_right [expr {$field_left + 4 * $data_width + 2 * $channel}]
-set field_bottom [expr {$core_bottom + ($core_top - $core_bottom - 4 * $data_height) / 2}]
+set field_height [expr {4 * $data_height + 3 * $stack_gap}]
+set field_bottom [expr {$core_bottom + ($core_top - $core_bottom - $field_height) / 2}]
 if {$field_right > $core_right - 10 || $field_bottom < $core_bottom} {
   error "the data field does not fit the core"
 }
@@ -76,7 +80,7 @@ foreach half {0 1} {
     set row [expr {$way % 4}]
     set orientation [expr {$column % 2 == 0 ? "MY" : "R0"}]
     put [dict get $by_half_way $half $way] [lindex $column_left $column] \
-      [expr {$field_bottom + $row * $data_height}] $orientation
+      [expr {$field_bottom + $row * ($data_height + $stack_gap)}] $orientation
   }
 }
 

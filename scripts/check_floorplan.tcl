@@ -142,6 +142,15 @@ if {[llength $column_lefts] != 4} {
     if {[llength $insts] != 4 || [lsort -unique $halves] ne [expr {$column / 2}]} {
       fail "column $column holds [llength $insts] macros of halves [lsort -unique $halves]"
     }
+
+    # stacked macros apart by at least the wide-metal spacing of M4 (72 nm) less the lowest pin's height (48 nm)
+    set boxes [lsort -real -index 1 [lmap inst $insts {box_microns [$inst getBBox]}]]
+    for {set index 1} {$index < [llength $boxes]} {incr index} {
+      set gap [expr {[lindex $boxes $index 1] - [lindex $boxes $index-1 3]}]
+      if {$gap < 0.024 - 1e-4} {
+        fail [format "data macros in column %d stand %.3f um apart, under 0.024 um" $column $gap]
+      }
+    }
   }
   set data_width [microns [[[lindex [dict get $macros fakeram_256x64] 0] getMaster] getWidth]]
   foreach {west east} {0 1 2 3} {
