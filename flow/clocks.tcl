@@ -86,3 +86,35 @@ proc allow_for_divider {{hold_uncertainty 8.0}} {
   set_clock_uncertainty -hold [expr {$hold_uncertainty + $margin}] -from [get_clocks clk_axi] -to [get_clocks clk]
   puts [format "clocks: hold from clk_axi to clk repaired with %.1f ps more uncertainty" $margin]
 }
+
+# Hold repair in rounds with the kit's delay cells, which the platform's don't-use list bars. The resizer takes
+# a hold buffer back whenever its driver's slew rises or the design's worst setup slack falls below the setup
+# margin, which after setup repair sits at about zero. A scan link's driver is a flop output that also starts
+# functional paths, so the repair stops with scan inputs left (RSZ-0064). What a round leaves at a scan input
+# therefore gets a delay cell ahead of that pin alone, which no functional path passes.
+proc repair_hold {margin parasitics {rounds 4}} {
+  set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+  unset_dont_use $delay_cells
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    repair_timing -hold -hold_margin $margin
+    set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]
+    puts "clocks: hold round $round leaves [llength $ends] endpoints under $margin ps"
+    if {![llength $ends]} {
+      break
+    }
+    foreach end $ends {
+      set pin [$end pin]
+      set name [get_full_name $pin]
+      if {[string range $name [string last / $name]+1 end] ne "SI"} {
+        continue
+      }
+      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+        -buffer_name hold_scan_$added -net_name hold_scan_net_$added
+      incr added
+    }
+    estimate_parasitics -$parasitics
+  }
+  puts "clocks: $added delay cells ahead of scan inputs"
+  set_dont_use $delay_cells
+}

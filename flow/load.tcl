@@ -26,4 +26,6 @@ proc open_stage {stage} {
   unset_case_analysis [get_ports scan_en]
   source $::env(SET_RC_TCL)
   set_dont_use $::env(DONT_USE_CELLS)
+  # synthesis must not pick scan flops, but the repair stages may size the ones that the scan stage swapped in
+  unset_dont_use [get_lib_cells SDFH*]
 }

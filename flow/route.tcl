@@ -15,10 +15,8 @@ report_worst_slack -min
 report_tns
 
 # setup repair on global-route parasitics
-# Hold waits for extracted parasitics after detailed routing, since its repair on these ran over 15 minutes
-# without finishing a pass.
 # Legalizing the first round's buffers cost about 120 ps in cts-g, so a second round repairs what that moved.
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route/congestion_design.rpt
@@ -32,6 +30,13 @@ foreach round {1 2} {
   puts "route: setup repair round $round"
   report_worst_slack -max
 }
+
+# hold on global-route parasitics, so that the routed database needs no hold buffers
+allow_for_divider
+repair_hold 8 global_routing
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/route/congestion_hold.rpt
 check_placement -verbose
 
 estimate_parasitics -global_routing
