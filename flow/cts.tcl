@@ -199,7 +199,8 @@ detailed_placement
 # The last level of a small tree reaches some registers over long wires. Sinks whose clock slew at SS exceeds
 # the limit are taken off their net in squares of 10 um, and each square gets a buffer at its centre. Fed in
 # parallel with their old driver instead, the new buffers loaded the upper nets and slowed whole branches.
-set slew_limit 55.0
+# Placed beside the old driver, so that it drives the long wire, they left 107 ps of slew at the far sinks.
+set slew_limit 50.0
 set square [ord::microns_to_dbu 10.0]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -241,10 +242,14 @@ detailed_placement
 # Each tree net's registers form a group, and a group that arrives early at SS gets a chain of buffers in front
 # of its own tree, so that gated and ungated branches, and the registers behind a second gate, arrive together.
 # Nothing is made faster, so the latest group sets the insertion delay, and the target sits near the middle of
-# the spread to keep port registers close to the mean. Chains are rounded down, a later pass adds what the
-# estimated step left short, and the last buffer of a chain is a strong one, since it may drive registers.
+# the spread to keep port registers close to the mean. A chain also stops short of taking the group's latest
+# register past the ceiling, since a group's far sinks can arrive well after its mean. Chains are rounded
+# down, and a later pass adds what the estimated step left short. The last buffer of a chain is a strong one
+# where it drives registers, and a small one where it drives a gate's clock pin alone, since a chain ahead of
+# a gate toggles while the gate is off.
 set balance_target 315.0
-set balance_step 25.0
+set balance_ceiling 340.0
+set balance_step 35.0
 
 proc tree_sinks {net registers} {
   set found {}
@@ -328,12 +333,14 @@ for {set pass 0} {$pass < 3} {incr pass} {
       continue
     }
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set count [expr {int(($balance_target - $mean) / $balance_step)}]
+    set room [expr {min($balance_target - $mean, $balance_ceiling - [tcl::mathfunc::max {*}$times])}]
+    set count [expr {int($room / $balance_step)}]
+    set last_cell [expr {[llength $loads] == 1 ? "BUFx2_ASAP7_75t_R" : "BUFx12_ASAP7_75t_SL"}]
     set pins [lmap iterm $loads {get_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]}]
     set location [lmap value [[[lindex $loads 0] getInst] getLocation] {ord::dbu_to_microns $value}]
     for {set index 0} {$index < $count} {incr index} {
       set driven [[[lindex $loads 0] getInst] findITerm [[[lindex $loads 0] getMTerm] getName]]
-      set cell [expr {$index == $count - 1 ? "BUFx12_ASAP7_75t_SL" : "BUFx2_ASAP7_75t_R"}]
+      set cell [expr {$index == $count - 1 ? $last_cell : "BUFx2_ASAP7_75t_R"}]
       insert_buffer -buffer_cell $cell -net [get_nets [string map {\\ ""} [[$driven getNet] getName]]] \
         -load_pins $pins -location $location -buffer_name clock_balance_$chain -net_name clock_balance_net_$chain
       incr chain
@@ -346,6 +353,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
   }
   detailed_placement
 }
+
+# chains regrouped by clock branch, now that the branches exist
+source flow/chains.tcl
+stitch_chains [by_clock_branch [scan_flops]]
+detailed_placement
 
 # constraints again, now that the tree is built, so that port budgets count from the mean arrival
 set ::clock_tree_built 1
@@ -360,10 +372,11 @@ report_worst_slack -min
 report_tns
 
 # timing repair on the tree
-repair_design
+# Slew and load keep a fifth of their limits in hand here, since routed wires come out longer than estimated.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 allow_for_divider
-repair_timing -hold -hold_margin 5
+repair_hold 10 placement
 detailed_placement
 check_placement -verbose
 
