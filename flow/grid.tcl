@@ -11,7 +11,7 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0 -extend_to_boundary
 # VDD and VSS straps on M7 stand in pairs 72 nm apart, where a pair blocks fewer tracks than two single straps
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.072 -pitch 5.6 -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
@@ -31,10 +31,12 @@ add_pdn_connect -grid macros -layers {M5 M6}
 pdngen
 
 # supply pins at the strap ends
-# The die stops at M7, so the chip grid can join the block only where its M7 straps cross the north and south
-# edges. Each strap's run through the die margin is a pin, and no other shape is, so the drop is judged from there.
+# The die stops at M7, so the chip grid can join the block only at its edges: where the M7 straps cross the
+# north and south edges, and the M6 straps the east and west edges. Each strap's run through the die margin is
+# a pin, and no other shape is, so the drop is judged from there.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+set m6 [[ord::get_db_tech] findLayer M6]
 set m7 [[ord::get_db_tech] findLayer M7]
 foreach name {VDD VSS} {
   set net [$block findNet $name]
@@ -48,26 +50,34 @@ foreach name {VDD VSS} {
   foreach pin [$port getBPins] {
     odb::dbBPin_destroy $pin
   }
-  set ends 0
+  set ends {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || [$box getTechLayer] ne $m7} {
+      if {[$box isVia]} {
         continue
       }
-      foreach {low high} [list [$box yMin] [$core yMin] [$core yMax] [$box yMax]] {
-        if {$high > $low} {
+      set layer [$box getTechLayer]
+      if {$layer eq $m7} {
+        set runs [list [$box xMin] [$box yMin] [$box xMax] [$core yMin] [$box xMin] [$core yMax] [$box xMax] [$box yMax]]
+      } elseif {$layer eq $m6} {
+        set runs [list [$box xMin] [$box yMin] [$core xMin] [$box yMax] [$core xMax] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        continue
+      }
+      foreach {x0 y0 x1 y1} $runs {
+        if {$x1 > $x0 && $y1 > $y0} {
           set pin [odb::dbBPin_create $port]
-          odb::dbBox_create $pin $m7 [$box xMin] $low [$box xMax] $high
+          odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
           $pin setPlacementStatus FIRM
-          incr ends
+          dict incr ends [$layer getName]
         }
       }
     }
   }
-  puts "$name: $ends pins at M7 strap ends"
-  if {!$ends} {
-    error "no M7 strap of $name reaches the die edge"
+  if {![dict exists $ends M6] || ![dict exists $ends M7]} {
+    error "no M6 or no M7 strap of $name reaches the die edge"
   }
+  puts "$name: pins at strap ends, [dict get $ends M6] on M6 and [dict get $ends M7] on M7"
 }
 
 # every supply pin on its net
