@@ -5,7 +5,7 @@ KIT := $(FLOW_HOME)/platforms/asap7
 # the routed database once it exists, else the placed one
 SIM_DB ?= $(firstword $(wildcard build/lsu/final/lsu.odb) build/lsu/place/placed.odb)
 
-.PHONY: check-scan four-state check-idle sim-checks
+.PHONY: check-scan four-state check-idle idle-ss sim-checks
 
 sim-checks: four-state check-scan check-idle
 
@@ -66,7 +66,19 @@ POWER_WORK ?= $(SIM_BUILD)/power
 POWER_BENCH ?= $(wildcard tb/*.sv)
 POWER_PERIOD_NS := 1.111
 IDLE_LIMIT_PCT ?= 15
-POWER_LIBERTY = $(SIM_LIBERTY) $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeram7_256x32,$(KIT)/lib/NLDM/$(macro).lib)
+MACRO_LIBERTY = $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeram7_256x32,$(KIT)/lib/NLDM/$(macro).lib)
+POWER_LIBERTY = $(SIM_LIBERTY) $(MACRO_LIBERTY)
+SS_LIBERTY = $(foreach vt,LVT RVT SLVT,$(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) $(MACRO_LIBERTY)
+
+# the ratio is judged at TT, and the same windows are also reported at SS
+define idle_power
+POWER_DB=$(POWER_DB) POWER_SPEF="$(POWER_SPEF)" POWER_RC=$(POWER_RC) POWER_RCX=$(POWER_RCX) POWER_WORK=$(POWER_WORK) \
+  POWER_LIBS="$(1)" POWER_SDC=flow/func.sdc POWER_CORNER=$(2) POWER_SCOPE=lsu_power_top/bench/dut \
+  POWER_BUSY_VCD=$(POWER_WORK)/busy.vcd POWER_IDLE_VCD=$(POWER_WORK)/idle.vcd IDLE_LIMIT_PCT=$(IDLE_LIMIT_PCT) \
+  openroad -exit -no_init -no_splash -threads $(SIM_THREADS) -log $(POWER_WORK)/power_$(2).log scripts/idle_power.tcl > /dev/null \
+  || { grep '^check-idle:\|ERROR' $(POWER_WORK)/power_$(2).log; exit 1; }
+@grep '^check-idle:' $(POWER_WORK)/power_$(2).log
+endef
 
 # the workload runs for seconds, so the C++ is compiled without optimization to shorten the build
 check-idle: $(SIM_CELLS)
@@ -86,9 +98,9 @@ check-idle: $(SIM_CELLS)
 	if [ $$status -eq 124 ]; then echo "check-idle: FAIL time-out in the workload run"; exit 1; fi
 	python3 scripts/idle_power.py --log $(POWER_WORK)/workload.log --vcd $(POWER_WORK)/lsu_power.vcd \
 	  --period-ns $(POWER_PERIOD_NS) --busy $(POWER_WORK)/busy.vcd --idle $(POWER_WORK)/idle.vcd
-	POWER_DB=$(POWER_DB) POWER_SPEF="$(POWER_SPEF)" POWER_RC=$(POWER_RC) POWER_RCX=$(POWER_RCX) POWER_WORK=$(POWER_WORK) \
-	  POWER_LIBS="$(POWER_LIBERTY)" POWER_SDC=flow/func.sdc POWER_CORNER=TT POWER_SCOPE=lsu_power_top/bench/dut \
-	  POWER_BUSY_VCD=$(POWER_WORK)/busy.vcd POWER_IDLE_VCD=$(POWER_WORK)/idle.vcd IDLE_LIMIT_PCT=$(IDLE_LIMIT_PCT) \
-	  openroad -exit -no_init -no_splash -threads $(SIM_THREADS) -log $(POWER_WORK)/power.log scripts/idle_power.tcl > /dev/null \
-	  || { grep '^check-idle:\|ERROR' $(POWER_WORK)/power.log; exit 1; }
-	@grep '^check-idle:' $(POWER_WORK)/power.log
+	$(call idle_power,$(POWER_LIBERTY),TT)
+
+# the windows of the last check-idle at SS, reported beside the judged ratio
+idle-ss:
+	@test -f $(POWER_WORK)/busy.vcd -a -f $(POWER_WORK)/idle.vcd || { echo "check-idle: FAIL no windows, run check-idle first"; exit 1; }
+	$(call idle_power,$(SS_LIBERTY),SS)
