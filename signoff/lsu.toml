@@ -123,6 +123,13 @@ command = "make check-outline"
 says = "check_outline: FAIL, outline"
 needs = ["build/lsu/floorplan/grid.odb"]
 
+[[fault]]
+name = "abutted_data_macros"
+build = "openroad -exit -no_init -no_splash tests/faults/abut_macros.tcl"
+command = "make floorplan-check"
+says = "stand 0.000 um apart"
+needs = ["build/lsu/place/global.odb"]
+
 # ports that the interface fixes but this design leaves unused or constant
 [[allow]]
 what = "unread_input"
