@@ -9,6 +9,194 @@ L2 slice on the east edge, and the AXI4-Lite slave and scan ports on the south
 edge. The block uses metal up to M7 only. Ports, handshakes and registers are
 specified in the interface document, and budgets and sizes in the specification.
 
+The block is not signed off. Every figure below names the run that made it, and
+the items still open are listed at the end. The figures come from the final
+database of run route-j. They are printed again from a later database by
+``make views``, which writes ``lsu_power.rst`` and the comparison tables beside
+the views, and by ``scripts/check_lef.py --table`` for the pin table.
+
+Outline and pins
+================
+
+The block is 256.932 um wide and 214.110 um high (1.2:1), with the core 2.7 um
+inside the die on every side. The LEF abstract covers the whole outline with
+obstructions on M1 to M7, so nothing of the chip can be routed over the block.
+It has 1,606 signal pins and two supply pins, VDD and VSS.
+
+Signal pins are 24 nm wide and 84 nm deep, at the die edge. The table gives
+each group's span along its edge, measured from the south-west corner (run
+route-j).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 10 10 16 16
+
+   * - edge
+     - port
+     - layer
+     - pins
+     - from (um)
+     - to (um)
+   * - west
+     - ``iss_std_*``
+     - M4
+     - 71
+     - 5.148
+     - 26.412
+   * - west
+     - ``iss_sta_*``
+     - M4
+     - 209
+     - 26.700
+     - 89.820
+   * - west
+     - ``flush_*``
+     - M4
+     - 14
+     - 90.108
+     - 94.092
+   * - west
+     - ``rob_alloc_*``
+     - M4
+     - 4
+     - 94.380
+     - 95.292
+   * - west
+     - ``rob_recover_*``
+     - M4
+     - 13
+     - 95.580
+     - 99.228
+   * - west
+     - ``rob_retire_*``
+     - M4
+     - 4
+     - 99.516
+     - 100.428
+   * - west
+     - ``rob_sq_*``
+     - M4
+     - 6
+     - 100.764
+     - 102.252
+   * - west
+     - ``rst_n``
+     - M4
+     - 1
+     - 102.588
+     - 102.588
+   * - west
+     - ``wb_st_*``
+     - M4
+     - 11
+     - 102.876
+     - 105.900
+   * - west
+     - ``clk``
+     - M4
+     - 1
+     - 107.052
+     - 107.052
+   * - west
+     - ``iss_ld0_*``
+     - M4
+     - 210
+     - 108.156
+     - 145.212
+   * - west
+     - ``wb_ld0_*``
+     - M4
+     - 75
+     - 145.356
+     - 158.508
+   * - west
+     - ``iss_ld1_*``
+     - M4
+     - 210
+     - 158.652
+     - 195.708
+   * - west
+     - ``wb_ld1_*``
+     - M4
+     - 75
+     - 195.900
+     - 209.004
+   * - north
+     - ``dtlb_req0_*``
+     - M5
+     - 53
+     - 5.484
+     - 54.684
+   * - north
+     - ``dtlb_req1_*``
+     - M5
+     - 53
+     - 55.596
+     - 104.796
+   * - north
+     - ``dtlb_req2_*``
+     - M5
+     - 53
+     - 105.756
+     - 154.956
+   * - north
+     - ``dtlb_rsp0_*``
+     - M5
+     - 34
+     - 155.916
+     - 187.116
+   * - north
+     - ``dtlb_rsp1_*``
+     - M5
+     - 34
+     - 188.076
+     - 219.276
+   * - north
+     - ``dtlb_rsp2_*``
+     - M5
+     - 34
+     - 220.236
+     - 251.436
+   * - east
+     - ``l2_req_*``
+     - M4
+     - 173
+     - 5.340
+     - 119.292
+   * - east
+     - ``l2_rsp_*``
+     - M4
+     - 135
+     - 119.964
+     - 208.764
+   * - south
+     - ``axil_*``
+     - M5
+     - 108
+     - 5.916
+     - 204.588
+   * - south
+     - ``scan_*``
+     - M5
+     - 25
+     - 206.460
+     - 251.004
+
+The clock enters on M4 at the middle of the west edge, at y = 107.052 um.
+
+Supply pins
+-----------
+
+The supply pins are the ends of the vertical M7 straps, where the straps cross
+the 2.7 um die margin on the north and south edges. Each rail has 45 straps,
+0.544 um wide, and so 45 pin shapes on each of the two edges, 90 in all. The VDD
+and VSS straps of a pair stand 72 nm apart, with the pairs at a 5.6 um pitch.
+The VSS shapes span x = 4.428 + 5.6\ *k* to 4.972 + 5.6\ *k* um and the VDD
+shapes x = 5.044 + 5.6\ *k* to 5.588 + 5.6\ *k* um, for *k* = 0 to 44. The die
+stops at M7, so the chip grid cannot contact the straps along their length. It
+must connect to every one of these shapes at both edges, because the drop
+figures below assume all 90 feed points of each rail.
+
 Scheduler and ROB
 =================
 
@@ -76,73 +264,578 @@ LSU. The slice must also:
 * answer every read with four beats in order, all four even when a beat carries
   an error, and send a beat only while it holds a response credit
 
-Clocks and resets
-=================
+Clocks
+======
 
-The block takes one clock, ``clk``, at the middle of its west edge. ``clk_axi``
-is generated inside the block by a clock-gating cell and reaches the AXI
-registers with up to 420 ps of insertion delay, against 350 ps for the core
-registers. The AXI master must run on a clock with the same edges. It aligns its
-own divider to ``axil_phase``, which is high in the core cycle that ends on a
-``clk_axi`` rising edge, and the chip-level clock tree must balance the master's
-divided clock with the block's ``clk_axi`` pins as one synchronous pair. At
-chip level both divided clocks are generated clocks of ``clk``, and the paths
-between them are timed, not declared false.
+The block takes one clock, ``clk``, at 1.111 ns. Its tree is built inside the
+block, and the chip's tree must deliver ``clk`` to the pin so that the block's
+registers line up with the chip's. The insertion delay from the pin to the
+registers is given below, with parasitics extracted from the routed block and
+without derates. Macros and clock gates are left out of the counts.
 
-At power-on the two resets may be released in either order. Either reset can
-later be applied alone, and neither disturbs ``clk_axi``.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 14 12 12 12
 
-For test, the 12 scan chains are shifted at 10 ns with ``scan_en`` high, and
-every clock gate in the block is open in that mode. ``scan_en`` must be held low
-in the functional mode.
+   * - clock
+     - corner
+     - registers
+     - min (ps)
+     - mean (ps)
+     - max (ps)
+   * - ``clk``
+     - SS
+     - 10,739
+     - 226.5
+     - 281.2
+     - 345.8
+   * - ``clk_axi``
+     - SS
+     - 143
+     - 273.8
+     - 280.1
+     - 289.5
+   * - ``clk``
+     - FF
+     - 10,739
+     - 145.1
+     - 185.4
+     - 237.6
+   * - ``clk_axi``
+     - FF
+     - 143
+     - 179.2
+     - 183.0
+     - 188.0
+
+The figures are those of ``make compare-views`` on route-j, with an ideal edge
+at the pin. Balance the chip's tree against the mean. The specification allows
+350 ps to the core registers and 420 ps through the divider. With the BUFx4
+driver of the constraints on ``clk``, as ``make check-insertion`` measures it,
+the latest core register is at 353.4 ps at SS (route-j), 3.4 ps over. The
+Liberty models carry the tree as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on ``clk``, 110.9 and 382.8 ps at SS and 76.5 and
+256.2 ps at FF. These span every clock pin, the clock gates and both edges
+included, so they are wider than the register figures above.
+
+Divided clock
+-------------
+
+``clk_axi`` is generated inside the block by a clock-gating cell on ``clk``
+whose enable flip-flop toggles every cycle, so it rises with every second rise
+of ``clk`` and is high for half a ``clk`` period. The AXI master must run on a
+clock with the same edges. It aligns its own divider to ``axil_phase``, which is
+high in the core cycle that ends on a ``clk_axi`` rising edge and is timed as a
+core-clock output with the writeback budget. The chip-level tree must balance
+the master's divided clock with the block's ``clk_axi`` pins as one synchronous
+pair. At chip level both divided clocks are generated clocks of ``clk``, and the
+paths between them are timed, not declared false.
+
+The divided clock has no pin, so the Liberty models relate every ``axil_*`` arc
+to ``clk``, with the latency through the divider included. At chip level the
+AXI ports therefore need a multicycle of 2 for setup and 1 for hold between the
+master's divided clock and the block's ``axil_*`` pins, launched or captured on
+the ``clk`` edges where ``clk_axi`` rises.
+
+Resets
+======
+
+``rst_n`` (core domain) and ``axil_rst_n`` (AXI domain) are active low and
+synchronous to ``clk`` and ``clk_axi``. Both are registered on entry. At
+power-on the two may be released in either order, with ``clk`` running. While
+both are low, ``clk_axi`` follows ``clk``, so the AXI domain takes its
+synchronous reset whichever reset ends first. Either reset can later be applied
+alone, and neither disturbs ``clk_axi`` or ``axil_phase``.
+
+After ``rst_n`` rises, allocations are accepted at once, and the issue ports
+open 256 to 260 cycles later, when the predictor walk has ended. The DTLB and
+the L2 slice's end of the link take ``rst_n`` too. The AXI master shares
+``axil_rst_n``. The interface document gives the cycle-level behaviour of each
+reset.
+
+Scan
+====
+
+Every flip-flop is on one of 12 chains, ``scan_in[i]`` to ``scan_out[i]``. The
+chains are shifted at 10 ns (100 MHz) with ``scan_en`` high, which opens every
+clock-gating cell and disables the macros. ``scan_en`` must be held low in the
+functional mode. The chains were stitched by placement order, and their lengths
+and output polarity on the final database of route-j are given below (``make
+check-scan``, 1,035 shifts through every chain).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - chains
+     - flip-flops
+     - ``scan_out`` against ``scan_in``
+   * - 0, 6
+     - 906
+     - same polarity
+   * - 1 to 5, 7 to 11
+     - 907
+     - inverted
+
+In the shift mode every port has 4.0 ns on each side (``flow/shift.sdc``). In the
+functional mode the scan ports get 555 ps each way, since the chip's test
+controller registers them on ``clk``.
+
+Port budgets
+============
+
+Every input is registered on entry and every output comes from a flip-flop. The
+constraints set each port's external delay against the clock arrival at the
+register nearest the tree's mean (``at_mean_arrival`` in the SDC), so the
+insertion delay does not come out of the budgets. The chip must meet these
+external delays measured from that mean arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 16 16
+
+   * - ports
+     - clock
+     - input delay (ps)
+     - output delay (ps)
+   * - ``iss_*``, ``rob_*``
+     - ``clk``
+     - 450
+     - 560
+   * - ``wb_*``, ``axil_phase``
+     - ``clk``
+     -
+     - 560
+   * - ``flush_*``
+     - ``clk``
+     -
+     - 500
+   * - ``dtlb_*``
+     - ``clk``
+     - 500
+     - 500
+   * - ``l2_*``
+     - ``clk``
+     - 610
+     - 610
+   * - ``rst_n``
+     - ``clk``
+     - 610
+     -
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 555
+     - 555
+   * - ``axil_*`` inputs, with ``axil_rst_n``
+     - ``clk_axi``
+     - 890
+     -
+   * - ``axil_*`` outputs
+     - ``clk_axi``
+     -
+     - 1,111
+
+Every minimum delay is 0. Inputs are driven by a BUFx4_ASAP7_75t_L and every
+output carries 5 fF. Clock uncertainty is 30 ps for setup and 8 ps for hold, with
+5% derates on cells and wires and 10% on the macros.
 
 Power
 =====
 
-The block's supply pins are the ends of its vertical VDD and VSS straps on M7,
-where the straps meet the north and south edges. The die stops at M7, so the
-chip grid cannot contact the straps along their length, and it must connect to
-every one of these pins at both edges. The straps stay within 25% of the M7
-tracks and 15% of the M6 tracks.
+The workload's busy window (2,219 to 4,942 ns of the testbench's
+``+test=workload`` run) and the idle window after it (4,991 to 6,213 ns, 1,000
+cycles without operations) give the figures below. Sign-off computes the SS
+power from its own run of the workload on the final netlist. The other columns
+come from the dumps of ``make check-idle`` and OpenSTA on the same database and
+extracted parasitics. Units are the top-level instance-name prefixes. The cells
+that synthesis or the flow created at the top level, most of the combinational
+logic among them, are counted apart, and so are the clock buffers.
 
-The static drop limit of the specification is 18.9 mV (3% of 0.63 V) per rail,
-and it is the block's own drop, measured from the edge pins with the drop along
-the M7 straps included. The chip grid's drop up to the pins adds to it. Since
-the block takes the whole 3% for itself, the chip-level share is left to
-integration, which must account for the sum at every cell.
+.. list-table:: Power by unit, run route-j
+   :header-rows: 1
 
-The block-level drop is pending until the routed run. It is computed with 2.5 mW
-for each fakeram_256x64 and fakeram7_64x256 macro and 1.2 mW for each
-fakeram7_256x32 macro, with the standard cells at the workload's power.
+   * - group
+     - cells
+     - SS busy, sign-off (mW)
+     - SS busy (mW)
+     - SS idle (mW)
+     - TT busy (mW)
+     - TT idle (mW)
+   * - ``axil_regs``
+     - 454
+     - 0.087
+     - 0.088
+     - 0.044
+     - 0.095
+     - 0.040
+   * - ``cache_state``
+     - 1,496
+     - 0.104
+     - 0.104
+     - 0.056
+     - 0.074
+     - 0.016
+   * - ``clock_control``
+     - 33
+     - 0.067
+     - 0.067
+     - 0.013
+     - 0.082
+     - 0.014
+   * - ``data_array``
+     - 139
+     - 0.239
+     - 0.239
+     - 0.028
+     - 0.255
+     - 0.016
+   * - ``divider``
+     - 2
+     - 0.006
+     - 0.006
+     - 0.006
+     - 0.007
+     - 0.007
+   * - ``issue_control``
+     - 6
+     - 0.006
+     - 0.006
+     - 0.006
+     - 0.007
+     - 0.007
+   * - ``l2_request``
+     - 176
+     - 0.009
+     - 0.010
+     - 0.010
+     - 0.006
+     - 0.006
+   * - ``l2_response``
+     - 673
+     - 0.026
+     - 0.026
+     - 0.026
+     - 0.011
+     - 0.011
+   * - ``load_queue``
+     - 2,339
+     - 0.558
+     - 0.558
+     - 0.060
+     - 0.614
+     - 0.007
+   * - ``mdp_control``
+     - 68
+     - 0.064
+     - 0.066
+     - 0.002
+     - 0.077
+     - 0.000
+   * - ``miss_unit``
+     - 840
+     - 0.115
+     - 0.116
+     - 0.023
+     - 0.116
+     - 0.003
+   * - ``pipe0``
+     - 726
+     - 0.969
+     - 0.969
+     - 0.020
+     - 1.167
+     - 0.003
+   * - ``pipe1``
+     - 726
+     - 0.509
+     - 0.509
+     - 0.020
+     - 0.601
+     - 0.003
+   * - ``rob_interface``
+     - 54
+     - 0.065
+     - 0.065
+     - 0.052
+     - 0.078
+     - 0.062
+   * - ``sta_pipe``
+     - 421
+     - 0.305
+     - 0.305
+     - 0.014
+     - 0.359
+     - 0.003
+   * - ``store_commit``
+     - 668
+     - 0.137
+     - 0.137
+     - 0.019
+     - 0.146
+     - 0.002
+   * - ``store_queue``
+     - 1,986
+     - 0.436
+     - 0.436
+     - 0.054
+     - 0.470
+     - 0.006
+   * - cells without a unit prefix
+     - 67,807
+     - 4.631
+     - 4.606
+     - 1.130
+     - 4.695
+     - 0.296
+   * - clock buffers and their dummy loads
+     - 2,734
+     - 7.810
+     - 7.810
+     - 2.694
+     - 8.286
+     - 2.140
+   * - ``macros``
+     - 20
+     - 51.165
+     - 51.013
+     - 51.003
+     - 51.013
+     - 51.003
+   * - specification's macro power, added by sign-off
+     - 
+     - 47.400
+     - not added
+     - not added
+     - not added
+     - not added
+   * - standard cells
+     - 
+     - 16.144
+     - 16.123
+     - 4.277
+     - 17.147
+     - 2.641
+   * - total
+     - 
+     - 114.708
+     - 67.136
+     - 55.280
+     - 68.159
+     - 53.644
+
+Idle over busy standard-cell power: SS 26.5%, TT 15.4% (run route-j).
+
+The idle ratio is judged at TT by ``make check-idle``. At SS, where leakage at
+100 C dominates the idle window, the same windows give a higher ratio.
+
+The macros have typical-only Liberty views. Sign-off adds the specification's
+2.5 mW for each fakeram_256x64 and fakeram7_64x256 and 1.2 mW for each
+fakeram7_256x32 to their Liberty power, so the macro rows are estimates.
+
+Current and IR drop
+-------------------
+
+.. list-table:: Current at the supply pins, SS workload, run route-j
+   :header-rows: 1
+
+   * - rail
+     - edge
+     - pins
+     - current (mA)
+     - largest pin (mA)
+     - smallest pin (mA)
+   * - VDD
+     - north
+     - 45
+     - 101.2
+     - 4.62
+     - 1.04
+   * - VDD
+     - south
+     - 45
+     - 80.9
+     - 2.97
+     - 1.03
+   * - VSS
+     - north
+     - 45
+     - 100.6
+     - 3.97
+     - 1.05
+   * - VSS
+     - south
+     - 45
+     - 81.4
+     - 2.98
+     - 1.03
+
+.. list-table:: Static IR drop, SS workload, run route-j
+   :header-rows: 1
+
+   * - rail
+     - worst drop (mV)
+     - mean drop (mV)
+     - limit (mV)
+     - left to the chip (mV)
+     - worst at
+   * - VDD
+     - 80.1 (12.71%)
+     - 34.8
+     - 18.9
+     - -61.2
+     - ``data_array.half_column[0].way_macro[5].bank.macro`` (161.0, 86.3)
+   * - VSS
+     - 79.3 (12.59%)
+     - 35.1
+     - 18.9
+     - -60.4
+     - ``data_array.half_column[0].way_macro[5].bank.macro`` (161.0, 85.9)
+
+The specification's limit is 3% of 0.63 V, 18.9 mV per rail, for the block and
+the chip grid together, since their drops add. The block alone takes more than
+that, measured from its own supply pins with ideal sources, so nothing is left
+for the chip grid, and the chip must account for the sum at every cell.
 
 Hand-off views
 ==============
 
-The repository's Makefile builds every view from a clean checkout.
+``make views`` builds every view from the final database into
+``build/lsu/views``. The LEF abstract, the two Liberty models and the SDC files
+are also committed in ``views/`` (``make views-update`` copies them), and
+sign-off's rebuilt check holds them to the built ones.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 22 30 48
 
    * - view
+     - file
      - content
    * - GDS
-     - the routed block, with no shape on M8, M9, V7 or V8
+     - ``lsu.gds``
+     - the routed block on the seven-metal stack, with no shape on M8, M9, V7 or
+       V8
    * - LEF abstract
-     - seven-metal abstract with the outline, signal pins on their edges, the
-       M7 strap ends on the north and south edges as supply pins, and
-       obstructions on M1 to M7
+     - ``lsu.lef``
+     - outline, signal pins on their edges and layers, the M7 strap ends as
+       supply pins, obstructions on M1 to M7 over the whole block
    * - Liberty
-     - timing models at SS (0.63 V, 100 C) and FF, from the routed block
+     - ``lsu_ss.lib``, ``lsu_ff.lib``
+     - timing models at SS (0.63 V, 100 C) and FF, from the routed block with
+       extracted parasitics, one corner in each session
    * - netlist
-     - the final Verilog netlist, scan chains stitched
+     - ``lsu.v``, ``lsu_pg.v``
+     - the final netlist without and with supply connections, scan chains
+       stitched
    * - SPEF
+     - ``lsu.spef``
      - parasitics extracted from the routed block
    * - SDC
-     - one constraint file for each mode, ``func`` and ``shift``
+     - ``lsu_func.sdc``, ``lsu_shift.sdc``
+     - one constraint file for each mode
    * - power reports
-     - power over the workload run's busy window, the idle-window comparison
-       and the static IR drop
+     - ``lsu_power.rst``, ``power/``
+     - the tables of the power section, and each instance's power in every
+       window
 
-The SRAM timing in the Liberty views rests on the PDK's typical-only macro
-models, so every figure for a path through a macro is an estimate.
+The PDK's extraction rules have a single corner, so one extraction serves SS and
+FF, and ``lsu.spef`` is used at both. The SDC files source the sign-off tool's
+``sdc.tcl`` for ``at_mean_arrival``, which puts each port delay against the
+register nearest the mean clock arrival.
+
+Timing models
+-------------
+
+The models are written by OpenSTA's ``write_timing_model`` with the core clock
+alone and without a driving cell. Each input has scalar setup and hold
+constraints against the rising edge of ``clk``, and each output a
+clock-to-output table against its load. These limits apply:
+
+* Paths through the macros rest on the PDK's typical-only SRAM models, so every
+  figure of such a path is an estimate.
+* The models leave out the 5% derates of the block's own timing, and a chip's
+  cell derates do not reach their scalar setup and hold constraints. With the
+  derates the block's port figures move by up to 31.5 ps (setup), 31.3 ps
+  (hold) and 38.1 ps (clock to output) at SS, and by up to 20.1, 18.8 and
+  23.8 ps at FF.
+* Setup and hold are scalars, figured with an ideal input edge. With the
+  specification's BUFx4 driver on every input, the clock's among them, the
+  block's own setup and hold figures at SS differ from the model's by up to
+  22.5 ps (``dtlb_rsp2_ppn[1]``) and 21.4 ps (``axil_wvalid``), most on ports
+  that fan out to many registers.
+* Each output has one clock-to-output figure, the latest. The earliest arrival
+  is up to 30.1 ps earlier at FF (``scan_out[9]``) and 50.2 ps at SS
+  (``dtlb_req1_vpn[20]``), which a receiver's hold check must allow for.
+
+``scripts/compare_views.tcl`` (``make compare-views``) compares each model with
+the block's own timing at every port: the setup and hold of each input and the
+clock-to-output of each output, at the SS and FF corners, with the block
+constrained as the model was written. It fails when a figure lies more than
+2 ps from the block's. On route-j the largest differences were these:
+
+.. list-table:: Model less block, largest difference (ps), run route-j
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - corner
+     - setup
+     - hold
+     - clock to output
+     - earliest clock to output, not judged
+   * - SS
+     - 0.00
+     - 0.00
+     - -0.16 (``dtlb_req2_vpn[13]``)
+     - +50.16 (``dtlb_req1_vpn[20]``)
+   * - FF
+     - 0.00
+     - 0.00
+     - -0.12 (``dtlb_req0_vpn[46]``)
+     - +30.14 (``scan_out[9]``)
+
+The script writes every port's figures to ``compare/ss.tsv`` and
+``compare/ff.tsv`` beside the views.
+
+Open items
+==========
+
+The block is not signed off. These items fail, each with its figure from the
+run named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - item
+     - figure
+     - run
+   * - hold at every corner, 8 ps uncertainty
+     - -38.0 ps at FF (217 endpoints in ``func``, 228 in ``shift``), -25.1 ps at TT, -7.2 ps at SS, all at scan inputs
+     - signoff-b
+   * - slew, 320 ps
+     - 112 data pins over the limit at SS, worst 386 ps
+     - signoff-b
+   * - port buffers
+     - ``scan_in[0]`` meets its first scan flip-flop without a buffer
+     - signoff-b
+   * - skew at port registers, 55.6 ps
+     - two registers (``pipe1.s1_lq_index``) 63.5 ps from the mean at SS and 55.9 ps at TT
+     - signoff-b
+   * - clock slew, 60 ps
+     - 17 clock pins at 60 to 65 ps at TT
+     - signoff-b
+   * - insertion delay, 350 ps to core registers
+     - 353.4 ps to the latest core register at SS, with the BUFx4 driver on ``clk``
+     - route-j, ``make check-insertion``
+   * - static IR drop, 3% per rail
+     - 12.71% on VDD, 12.59% on VSS
+     - views-a, ``signoff run --only power,ir``
+   * - routing
+     - 12 M4 spacing violations where two data macros abut
+     - route-j, signoff-b
+   * - idle standard-cell power, 15% of the workload's
+     - 15.4% at TT (26.5% at SS, views-a)
+     - route-j, ``make check-idle``
+   * - size, about 50,000 cells
+     - 71,248 standard cells by sign-off's count
+     - signoff-b
