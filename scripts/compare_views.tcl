@@ -237,6 +237,6 @@ foreach kind {setup hold clock_to_output clock_to_output_min} {
 }
 puts "compare_views: $compared figures written to $out"
 if {$failures} {
-  fail "$failures figures of [file tail $model_file] lie more than $tolerance_ps ps from the block or are missing"
+  fail "[file tail $model_file] has $failures port figures more than $tolerance_ps ps from the block or missing"
 }
 puts "compare_views: PASS [file tail $model_file] within $tolerance_ps ps of the block at [string toupper $corner]"
