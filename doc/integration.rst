@@ -726,7 +726,7 @@ sign-off's rebuilt check holds them to the built ones.
    * - netlist
      - ``lsu.v``, ``lsu_pg.v``
      - the final netlist without and with supply connections, scan chains
-       stitched
+       stitched, the second with the tap and filler cells too
    * - SPEF
      - ``lsu.spef``
      - parasitics extracted from the routed block
