@@ -12,8 +12,9 @@ specified in the interface document, and budgets and sizes in the specification.
 The block is not signed off. Every figure below names the run that made it, and
 the items still open are listed at the end. The figures come from the final
 database of run route-j. They are printed again from a later database by
-``make views``, which writes ``lsu_power.rst`` and the comparison tables beside
-the views, and by ``scripts/check_lef.py --table`` for the pin table.
+``make views VIEWS_RUN=<run>``, which writes ``lsu_power.rst`` and the
+comparison tables beside the views and the insertion figures to the comparison
+logs, and by ``scripts/check_lef.py --table`` for the pin table.
 
 Outline and pins
 ================
