@@ -196,7 +196,9 @@ The VSS shapes span x = 4.428 + 5.6\ *k* to 4.972 + 5.6\ *k* um and the VDD
 shapes x = 5.044 + 5.6\ *k* to 5.588 + 5.6\ *k* um, for *k* = 0 to 44. The die
 stops at M7, so the chip grid cannot contact the straps along their length. It
 must connect to every one of these shapes at both edges, because the drop
-figures below assume all 90 feed points of each rail.
+figures below assume all 90 feed points of each rail. The grid of the next build
+also ends its M6 straps in supply pins on the east and west edges, and the LEF
+check and the current table then cover those pins too.
 
 Scheduler and ROB
 =================

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import re
 import sys
 
@@ -120,11 +121,18 @@ with open(args.def_file) as def_file:
             match = re.match(r"\s*- (\S+)", line)
             if match:
                 net = match.group(1)
-            match = re.search(r"M7 (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)", line)
-            if match and net:
-                width, x1, y1, x2, y2 = (int(value) for value in match.groups())
-                if x1 == x2 and die and min(y1, y2) == 0 and max(y1, y2) / units == die[1]:
-                    straps.setdefault(net, []).append(((x1 - width / 2) / units, (x1 + width / 2) / units))
+            match = re.search(r"(M6|M7) (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)", line)
+            if match and net and die:
+                layer = match.group(1)
+                width, x1, y1, x2, y2 = (int(value) for value in match.groups()[1:])
+                if layer == "M7" and x1 == x2 and min(y1, y2) == 0 and max(y1, y2) / units == die[1]:
+                    straps.setdefault(net, set()).update(
+                        ("M7", edge, round((x1 - width / 2) / units, 3), round((x1 + width / 2) / units, 3))
+                        for edge in ("north", "south"))
+                if layer == "M6" and y1 == y2 and min(x1, x2) == 0 and max(x1, x2) / units == die[0]:
+                    straps.setdefault(net, set()).update(
+                        ("M6", edge, round((y1 - width / 2) / units, 3), round((y1 + width / 2) / units, 3))
+                        for edge in ("west", "east"))
 
 if die is None:
     fail(f"no DIEAREA in {args.def_file}")
@@ -184,25 +192,29 @@ if args.table:
     for (edge, base), (layer, count, low, high) in sorted(spans.items(), key=lambda item: (order.index(item[0][0]), item[1][2])):
         print(f"   * - {edge}\n     - ``{base}``\n     - {layer}\n     - {count}\n     - {low:.3f}\n     - {high:.3f}")
 
-# supply pins at the strap ends
+# supply pins at the strap ends, M7 on the north and south edges and M6 on the east and west edges
 for net, use in (("VDD", "POWER"), ("VSS", "GROUND")):
     if net not in pins or pins[net]["use"] != use:
         fail(f"no {net} pin with USE {use}")
         continue
-    ends = {"north": set(), "south": set()}
+    found = set()
     for shape_layer, box in pins[net]["shapes"]:
-        edge = "north" if touches(box, "north") else "south" if touches(box, "south") else None
-        if shape_layer != "M7" or edge is None:
-            fail(f"{net} shape on {shape_layer} at {box} is not an M7 strap end on the north or south edge")
+        sides = ("north", "south") if shape_layer == "M7" else ("west", "east") if shape_layer == "M6" else ()
+        edge = next((side for side in sides if touches(box, side)), None)
+        if edge is None:
+            fail(f"{net} shape on {shape_layer} at {box} is not a strap end at the die edge")
             continue
-        ends[edge].add((round(box[0], 3), round(box[2], 3)))
-    expected = {(round(low, 3), round(high, 3)) for low, high in straps.get(net, [])}
-    if not expected:
+        low, high = (box[0], box[2]) if shape_layer == "M7" else (box[1], box[3])
+        found.add((shape_layer, edge, round(low, 3), round(high, 3)))
+    expected = straps.get(net, set())
+    if not any(end[0] == "M7" for end in expected):
         fail(f"no full-height M7 strap of {net} in {args.def_file}")
-    for edge, found in ends.items():
-        if found != expected:
-            fail(f"{net} has {len(found)} pins on the {edge} edge for {len(expected)} M7 straps")
-    print(f"check_lef: {net} {len(ends['north'])} pins north, {len(ends['south'])} south, {len(expected)} straps")
+    for end in sorted(expected - found):
+        fail(f"{net} has no pin at the {end[1]} end of its {end[0]} strap at {end[2]} to {end[3]} um")
+    for end in sorted(found - expected):
+        fail(f"{net} pin at {end[2]} to {end[3]} um on {end[0]} at the {end[1]} edge ends no full strap")
+    counts = collections.Counter(end[1] for end in found)
+    print(f"check_lef: {net} pins " + ", ".join(f"{edge} {counts[edge]}" for edge in ("north", "south", "west", "east")))
 
 # obstructions over the whole block
 for name in ROUTING:

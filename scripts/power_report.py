@@ -77,22 +77,38 @@ def supply_pins(lef):
         fail(f"no file {lef}")
     pins = {}
     net = None
+    layer = None
+    size = None
     for line in lef.open():
         words = line.split()
-        if words[:1] == ["PIN"]:
+        if words[:1] == ["SIZE"]:
+            size = (float(words[1]), float(words[3]))
+        elif words[:1] == ["PIN"]:
             net = words[1] if words[1] in ("VDD", "VSS") else None
         elif words[:1] == ["OBS"] or (words[:1] == ["END"] and words[1:] == [net]):
             net = None
+        elif words[:1] == ["LAYER"]:
+            layer = words[1]
         elif words[:1] == ["RECT"] and net:
-            pins.setdefault(net, []).append(tuple(float(value) for value in words[1:5]))
-    return pins
+            pins.setdefault(net, []).append((layer, tuple(float(value) for value in words[1:5])))
+    if size is None:
+        fail(f"no SIZE in {lef}")
+    return pins, size
 
 
 def inside(box, x, y):
     return box[0] <= x <= box[2] and box[1] <= y <= box[3]
 
 
-def edge_currents(path, boxes, height):
+def edge_of(box, size):
+    for edge, touching in (("north", box[3] >= size[1] - 0.001), ("south", box[1] <= 0.001),
+                           ("west", box[0] <= 0.001), ("east", box[2] >= size[0] - 0.001)):
+        if touching:
+            return edge
+    fail(f"supply pin {box} lies at no edge")
+
+
+def edge_currents(path, pins, size):
     if not path.is_file():
         fail(f"no file {path}")
     per_pin = collections.Counter()
@@ -100,17 +116,17 @@ def edge_currents(path, boxes, height):
         rows = csv.reader(file)
         next(rows)
         for row in rows:
-            if row[0] != "M7" or row[3] != "M7":
+            if row[0] != row[3]:
                 continue
             x0, y0, x1, y1 = float(row[1]), float(row[2]), float(row[4]), float(row[5])
-            for index, box in enumerate(boxes):
-                if inside(box, x0, y0) != inside(box, x1, y1):
+            for index, (layer, box) in enumerate(pins):
+                if layer == row[0] and inside(box, x0, y0) != inside(box, x1, y1):
                     per_pin[index] += abs(float(row[6]))
     if not per_pin:
         fail(f"no current leaves a supply pin in {path}")
-    edges = {"north": [], "south": []}
-    for index, box in enumerate(boxes):
-        edges["north" if box[3] >= height - 0.001 else "south"].append(per_pin[index])
+    edges = collections.defaultdict(list)
+    for index, (layer, box) in enumerate(pins):
+        edges[edge_of(box, size)].append(per_pin[index])
     return edges
 
 
@@ -171,19 +187,13 @@ def main():
     text += f"\nIdle over busy standard-cell power: {', '.join(ratios)} (run {args.run}).\n\n"
 
     # current at the strap ends and drop
-    height = None
-    for line in args.lef.open():
-        if line.split()[:1] == ["SIZE"]:
-            height = float(line.split()[3])
-    if height is None:
-        fail(f"no SIZE in {args.lef}")
-    pins = supply_pins(args.lef)
+    pins, size = supply_pins(args.lef)
     current_rows = []
     drop_rows = []
     for net in ("VDD", "VSS"):
         if net not in pins:
             fail(f"no {net} pin in {args.lef}")
-        edges = edge_currents(args.signoff / "ir" / f"{net}.current.csv", pins[net], height)
+        edges = edge_currents(args.signoff / "ir" / f"{net}.current.csv", pins[net], size)
         for edge, currents in edges.items():
             current_rows.append([net, edge, str(len(currents)), f"{sum(currents) * 1e3:.1f}",
                                  f"{max(currents) * 1e3:.2f}", f"{min(currents) * 1e3:.2f}"])
