@@ -8,7 +8,7 @@ VERILATOR_THREADS := 4
 include mk/flow.mk
 -include $(filter-out mk/flow.mk,$(wildcard mk/*.mk))
 
-.PHONY: all lock check bench-build bench ci own-checks signoff clean
+.PHONY: all lock check bench-build bench ci own-checks signoff clean pictures images
 
 all: place
 
@@ -46,6 +46,14 @@ signoff: final
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/lsu || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
+
+# the floorplan, clock-tree and congestion pictures, and the README's copies of them
+PICTURES := $(FLOW_BUILD)/place/floorplan.png $(FLOW_BUILD)/cts/clock.png $(FLOW_BUILD)/route/congestion.png
+
+pictures: $(PICTURES)
+
+images: pictures
+	cp $(PICTURES) doc/images/
 
 clean:
 	rm -rf build/*

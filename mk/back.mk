@@ -36,11 +36,17 @@ $(FLOW_BUILD)/final/lsu.odb: $(FLOW_BUILD)/route/detailed.odb flow/final.tcl flo
 $(FLOW_BUILD)/final/lsu.gds: $(FLOW_BUILD)/final/lsu.odb flow/gds.py
 	$(stream_gds)
 
-# a picture of the final layout, in a session of its own
-PICTURE = $(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/picture.tcl
-
+# pictures of the final layout, the tree and the congestion at global route
 $(FLOW_BUILD)/final/lsu.png: $(FLOW_BUILD)/final/lsu.odb flow/picture.tcl
 	PICTURE_STAGE=final/lsu PICTURE_VIEW=layout PICTURE_OUT=$@ $(PICTURE)
+	test -s $@
+
+$(FLOW_BUILD)/cts/clock.png: $(FLOW_BUILD)/cts/cts.odb flow/picture.tcl
+	PICTURE_STAGE=cts/cts PICTURE_VIEW=clock PICTURE_OUT=$@ $(PICTURE)
+	test -s $@
+
+$(FLOW_BUILD)/route/congestion.png: $(FLOW_BUILD)/route/global.odb flow/picture.tcl
+	PICTURE_STAGE=route/global PICTURE_VIEW=congestion PICTURE_OUT=$@ $(PICTURE)
 	test -s $@
 
 cts: $(FLOW_BUILD)/cts/cts.odb

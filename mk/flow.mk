@@ -50,9 +50,17 @@ $(FLOW_BUILD)/place/%.odb:
 	mkdir -p $(@D) $(FLOW_BUILD)/logs
 	$(OPENROAD) -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/logs/$*.log flow/$*.tcl
 
-# the image writer needs a display, so the picture has a session of its own
+# The image writer needs a display, so each picture has a session of its own. Without -exit an error would
+# leave the offscreen window waiting.
+PICTURE = $(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -gui flow/picture.tcl
+
 $(FLOW_BUILD)/place/placed.png: $(FLOW_BUILD)/place/placed.odb flow/picture.tcl
-	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/picture.tcl
+	$(PICTURE)
+	test -s $@
+
+# macros, placement and the M6 and M7 straps
+$(FLOW_BUILD)/place/floorplan.png: $(FLOW_BUILD)/place/placed.odb flow/picture.tcl
+	PICTURE_STAGE=place/placed PICTURE_VIEW=floorplan PICTURE_OUT=$@ $(PICTURE)
 	test -s $@
 
 floorplan: $(FLOW_BUILD)/floorplan/grid.odb

@@ -13,7 +13,9 @@ The picture is the final database of run route-j (all layers, M1 to M7), written
 (`make final`) and scaled to 600 pixels. The data macros stand in four columns in the east, each half's pair
 facing a 20 um channel, the tag copies at the north edge of the west region and the predictor copies near the
 west edge; the vertical bars are the M7 supply straps. doc/images/placed.png is the placed database of
-place-f.
+place-f. doc/images/floorplan.png (macros, placement and the M6 and M7 straps), clock.png (the clock nets that
+drive buffers and gates, globally routed alone) and congestion.png (the global router's map) are drawn by
+flow/picture.tcl from the placed, tree and global-route databases of route-j and copied by `make images`.
 
 The folder doc/ holds the specification, the interface (every port and register), the integration notes,
 the design review and the model-checking record. The folder runs/ holds the table of flow runs and a
