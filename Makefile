@@ -4,9 +4,9 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/lsu.toml
 VERILATOR_THREADS := 4
 
-# the flow's folders first, since the other fragments name them in their rules
-include mk/flow.mk
--include $(filter-out mk/flow.mk,$(wildcard mk/*.mk))
+# the stamps and the flow's folders first, since the other fragments name them in their rules
+include mk/stamps.mk mk/flow.mk
+-include $(filter-out mk/stamps.mk mk/flow.mk,$(wildcard mk/*.mk))
 
 .PHONY: all lock check bench-build bench ci own-checks signoff clean pictures images
 

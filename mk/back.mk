@@ -14,38 +14,41 @@ endef
 .PHONY: cts route final views eco check-insertion
 
 # clock tree, routing and the final database, each stage reading the database of the one before
-$(FLOW_BUILD)/cts/cts.odb: $(FLOW_BUILD)/place/placed.odb flow/load.tcl flow/cts.tcl flow/clocks.tcl flow/func.sdc
+$(FLOW_BUILD)/cts/cts.odb: $(call stage_inputs,$(FLOW_BUILD)/place/placed.odb,flow/cts.tcl flow/clocks.tcl)
 	mkdir -p $(@D) $(FLOW_BUILD)/logs
 	$(OPENROAD) -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/logs/cts.log flow/cts.tcl
 
-$(FLOW_BUILD)/route/global.odb: $(FLOW_BUILD)/cts/cts.odb flow/route.tcl flow/routed.tcl flow/clocks.tcl
+$(FLOW_BUILD)/route/global.odb: $(call stage_inputs,$(FLOW_BUILD)/cts/cts.odb,flow/route.tcl flow/routed.tcl \
+  flow/clocks.tcl)
 	mkdir -p $(@D) $(FLOW_BUILD)/logs
 	$(OPENROAD) -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/logs/route.log flow/route.tcl
 
 # detailed routing takes most of the run, so it has more threads, also pinned, since its result follows the count
 DETAIL_THREADS := 14
 
-$(FLOW_BUILD)/route/detailed.odb: $(FLOW_BUILD)/route/global.odb flow/detail.tcl flow/routed.tcl
+$(FLOW_BUILD)/route/detailed.odb: $(call stage_inputs,$(FLOW_BUILD)/route/global.odb,flow/detail.tcl flow/routed.tcl \
+  flow/clocks.tcl)
 	mkdir -p $(@D) $(FLOW_BUILD)/logs
 	$(OPENROAD) -threads $(DETAIL_THREADS) -log $(FLOW_BUILD)/logs/detail.log flow/detail.tcl
 
-$(FLOW_BUILD)/final/lsu.odb: $(FLOW_BUILD)/route/detailed.odb flow/final.tcl flow/clocks.tcl
+$(FLOW_BUILD)/final/lsu.odb: $(call stage_inputs,$(FLOW_BUILD)/route/detailed.odb,flow/final.tcl flow/routed.tcl \
+  flow/clocks.tcl)
 	mkdir -p $(@D) $(FLOW_BUILD)/logs
 	$(OPENROAD) -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/logs/final.log flow/final.tcl
 
-$(FLOW_BUILD)/final/lsu.gds: $(FLOW_BUILD)/final/lsu.odb flow/gds.py
+$(FLOW_BUILD)/final/lsu.gds: $(call built_stamps,$(FLOW_BUILD)/final/lsu.odb) $(call source_stamps,flow/gds.py)
 	$(stream_gds)
 
 # pictures of the final layout, the tree and the congestion at global route
-$(FLOW_BUILD)/final/lsu.png: $(FLOW_BUILD)/final/lsu.odb flow/picture.tcl
+$(FLOW_BUILD)/final/lsu.png: $(call picture_inputs,$(FLOW_BUILD)/final/lsu.odb)
 	PICTURE_STAGE=final/lsu PICTURE_VIEW=layout PICTURE_OUT=$@ $(PICTURE)
 	test -s $@
 
-$(FLOW_BUILD)/cts/clock.png: $(FLOW_BUILD)/cts/cts.odb flow/picture.tcl
+$(FLOW_BUILD)/cts/clock.png: $(call picture_inputs,$(FLOW_BUILD)/cts/cts.odb)
 	PICTURE_STAGE=cts/cts PICTURE_VIEW=clock PICTURE_OUT=$@ $(PICTURE)
 	test -s $@
 
-$(FLOW_BUILD)/route/congestion.png: $(FLOW_BUILD)/route/global.odb flow/picture.tcl
+$(FLOW_BUILD)/route/congestion.png: $(call picture_inputs,$(FLOW_BUILD)/route/global.odb)
 	PICTURE_STAGE=route/global PICTURE_VIEW=congestion PICTURE_OUT=$@ $(PICTURE)
 	test -s $@
 

@@ -18,29 +18,31 @@ OPENROAD := $(FLOW_ENV) openroad -exit -no_init -no_splash
 
 platform: $(PLATFORM_BUILD)/derived.txt
 
-$(PLATFORM_BUILD)/derived.txt: scripts/make_platform.py
+$(PLATFORM_BUILD)/derived.txt: $(call source_stamps,scripts/make_platform.py)
 	python3 scripts/make_platform.py --out $(PLATFORM_BUILD)
 
-# synthesis by ORFS
+# Synthesis by ORFS. It follows the platform generator itself, because derived.txt only lists what the
+# generator removed and can stay the same when the derived kit files change.
 synth: $(FLOW_BUILD)/synth/lsu.v
 
-$(FLOW_BUILD)/synth/lsu.v: $(PLATFORM_BUILD)/derived.txt $(wildcard rtl/*.v) flow/config.mk flow/synth.tcl flow/func.sdc
+$(FLOW_BUILD)/synth/lsu.v: $(call source_stamps,scripts/make_platform.py $(wildcard rtl/*.v) flow/config.mk \
+  flow/synth.tcl flow/func.sdc) | $(PLATFORM_BUILD)/derived.txt
 	$(ORFS) synth vars
 	mkdir -p $(@D)
 	cp $(ORFS_WORK)/reports/asap7/lsu/base/synth_stat.txt $(@D)/synth_stat.txt
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 
 # own stages, each reading the database of the one before
-$(FLOW_BUILD)/floorplan/floorplan.odb: $(FLOW_BUILD)/synth/lsu.v flow/load.tcl flow/floorplan.tcl flow/func.sdc
-$(FLOW_BUILD)/floorplan/macros.odb: $(FLOW_BUILD)/floorplan/floorplan.odb flow/macros.tcl
-$(FLOW_BUILD)/floorplan/taps.odb: $(FLOW_BUILD)/floorplan/macros.odb flow/taps.tcl
-$(FLOW_BUILD)/floorplan/pins.odb: $(FLOW_BUILD)/floorplan/taps.odb flow/pins.tcl
-$(FLOW_BUILD)/floorplan/scan.odb: $(FLOW_BUILD)/floorplan/pins.odb flow/scan.tcl
-$(FLOW_BUILD)/floorplan/grid.odb: $(FLOW_BUILD)/floorplan/scan.odb flow/grid.tcl
-$(FLOW_BUILD)/place/global.odb: $(FLOW_BUILD)/floorplan/grid.odb flow/global.tcl
-$(FLOW_BUILD)/place/stitch.odb: $(FLOW_BUILD)/place/global.odb flow/stitch.tcl
-$(FLOW_BUILD)/place/repair.odb: $(FLOW_BUILD)/place/stitch.odb flow/repair.tcl
-$(FLOW_BUILD)/place/placed.odb: $(FLOW_BUILD)/place/repair.odb flow/placed.tcl
+$(FLOW_BUILD)/floorplan/floorplan.odb: $(call stage_inputs,$(FLOW_BUILD)/synth/lsu.v,flow/floorplan.tcl)
+$(FLOW_BUILD)/floorplan/macros.odb: $(call stage_inputs,$(FLOW_BUILD)/floorplan/floorplan.odb,flow/macros.tcl)
+$(FLOW_BUILD)/floorplan/taps.odb: $(call stage_inputs,$(FLOW_BUILD)/floorplan/macros.odb,flow/taps.tcl)
+$(FLOW_BUILD)/floorplan/pins.odb: $(call stage_inputs,$(FLOW_BUILD)/floorplan/taps.odb,flow/pins.tcl)
+$(FLOW_BUILD)/floorplan/scan.odb: $(call stage_inputs,$(FLOW_BUILD)/floorplan/pins.odb,flow/scan.tcl)
+$(FLOW_BUILD)/floorplan/grid.odb: $(call stage_inputs,$(FLOW_BUILD)/floorplan/scan.odb,flow/grid.tcl)
+$(FLOW_BUILD)/place/global.odb: $(call stage_inputs,$(FLOW_BUILD)/floorplan/grid.odb,flow/global.tcl)
+$(FLOW_BUILD)/place/stitch.odb: $(call stage_inputs,$(FLOW_BUILD)/place/global.odb,flow/stitch.tcl)
+$(FLOW_BUILD)/place/repair.odb: $(call stage_inputs,$(FLOW_BUILD)/place/stitch.odb,flow/repair.tcl)
+$(FLOW_BUILD)/place/placed.odb: $(call stage_inputs,$(FLOW_BUILD)/place/repair.odb,flow/placed.tcl)
 
 $(FLOW_BUILD)/floorplan/%.odb:
 	mkdir -p $(@D) $(FLOW_BUILD)/logs
@@ -53,13 +55,14 @@ $(FLOW_BUILD)/place/%.odb:
 # The image writer needs a display, so each picture has a session of its own. Without -exit an error would
 # leave the offscreen window waiting.
 PICTURE = $(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -gui flow/picture.tcl
+picture_inputs = $(call built_stamps,$(1)) $(call source_stamps,flow/picture.tcl)
 
-$(FLOW_BUILD)/place/placed.png: $(FLOW_BUILD)/place/placed.odb flow/picture.tcl
+$(FLOW_BUILD)/place/placed.png: $(call picture_inputs,$(FLOW_BUILD)/place/placed.odb)
 	$(PICTURE)
 	test -s $@
 
 # macros, placement and the M6 and M7 straps
-$(FLOW_BUILD)/place/floorplan.png: $(FLOW_BUILD)/place/placed.odb flow/picture.tcl
+$(FLOW_BUILD)/place/floorplan.png: $(call picture_inputs,$(FLOW_BUILD)/place/placed.odb)
 	PICTURE_STAGE=place/placed PICTURE_VIEW=floorplan PICTURE_OUT=$@ $(PICTURE)
 	test -s $@
 
