@@ -36,7 +36,7 @@ $(FLOW_BUILD)/final/lsu.odb: $(call stage_inputs,$(FLOW_BUILD)/route/detailed.od
 	mkdir -p $(@D) $(FLOW_BUILD)/logs
 	$(OPENROAD) -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/logs/final.log flow/final.tcl
 
-$(FLOW_BUILD)/final/lsu.gds: $(call built_stamps,$(FLOW_BUILD)/final/lsu.odb) $(call source_stamps,flow/gds.py)
+$(FLOW_BUILD)/final/lsu.gds: $(call stamps,$(FLOW_BUILD)/final/lsu.odb flow/gds.py)
 	$(stream_gds)
 
 # pictures of the final layout, the tree and the congestion at global route

@@ -18,14 +18,14 @@ OPENROAD := $(FLOW_ENV) openroad -exit -no_init -no_splash
 
 platform: $(PLATFORM_BUILD)/derived.txt
 
-$(PLATFORM_BUILD)/derived.txt: $(call source_stamps,scripts/make_platform.py)
+$(PLATFORM_BUILD)/derived.txt: $(call stamps,scripts/make_platform.py)
 	python3 scripts/make_platform.py --out $(PLATFORM_BUILD)
 
 # Synthesis by ORFS. It follows the platform generator itself, because derived.txt only lists what the
 # generator removed and can stay the same when the derived kit files change.
 synth: $(FLOW_BUILD)/synth/lsu.v
 
-$(FLOW_BUILD)/synth/lsu.v: $(call source_stamps,scripts/make_platform.py $(wildcard rtl/*.v) flow/config.mk \
+$(FLOW_BUILD)/synth/lsu.v: $(call stamps,scripts/make_platform.py $(wildcard rtl/*.v) flow/config.mk \
   flow/synth.tcl flow/func.sdc) | $(PLATFORM_BUILD)/derived.txt
 	$(ORFS) synth vars
 	mkdir -p $(@D)
@@ -55,7 +55,7 @@ $(FLOW_BUILD)/place/%.odb:
 # The image writer needs a display, so each picture has a session of its own. Without -exit an error would
 # leave the offscreen window waiting.
 PICTURE = $(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -gui flow/picture.tcl
-picture_inputs = $(call built_stamps,$(1)) $(call source_stamps,flow/picture.tcl)
+picture_inputs = $(call stamps,$(1) flow/picture.tcl)
 
 $(FLOW_BUILD)/place/placed.png: $(call picture_inputs,$(FLOW_BUILD)/place/placed.odb)
 	$(PICTURE)
