@@ -18,7 +18,7 @@ sta::set_path_divider /
 allow_for_divider
 
 # Every setup path through a swapped cell keeps 15 ps at SS. On the same database this session reads up to
-# 14.3 ps more setup slack than sign-off at port registers, whose budgets sign-off sets itself.
+# 14.3 ps more setup slack than sign-off on paths from input ports, and the same within 0.06 ps elsewhere.
 set setup_margin 15.0
 # no swapped cell stays on a hold path that misses at either corner
 set hold_margin 0.0
