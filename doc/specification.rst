@@ -16,7 +16,10 @@ The block is one flat level, top module ``lsu``, built on ASAP7 with the metal
 stack cut to M7 and clocked at 900 MHz. It is kept flat because the store-queue
 search, the tag compare and the way select all meet at the macro field, and a
 partition boundary there would only add budgets to the hardest cycle. The
-expected size is about 50,000 standard cells and 20 SRAM macros.
+requirements estimate about 50,000 standard cells and 20 SRAM macros. That
+figure was an estimate: at ``SQ_DEPTH`` 16 the synthesis of the frozen RTL gives
+71,268 standard cells, with nothing padded or cut, so the size is reported and
+is not a target.
 
 The throughput targets are two hitting loads a cycle when the two loads fall in
 opposite halves of the cache, and one load plus one store commit a cycle.
@@ -742,17 +745,122 @@ When CTRL[8] is 0 every unit gate is held open, and the synthesis gates keep
 working. The test enable of every gate is ``scan_en``.
 
 Placing the gates near the root trades against the insertion limit, since each
-gate adds a stage to its branch. The idle ratio is measured from the workload
-run's busy and idle windows and is pending.
+gate adds a stage to its branch.
+
+The idle ratio is measured from the workload run's busy and idle windows on the
+final netlist with extracted parasitics, and it is judged at TT (25 C). The
+requirement is about how much of the clock and logic activity the gating
+removes, and at TT the power of both windows is mostly switching and internal
+power. At SS and 100 C the leakage, which no gate removes and which is the same
+in both windows, is about seven times larger, so the ratio there rises without
+any change in the gating. The run reports the ratio at SS as well.
+
+Clock tree
+==========
+
+The tree is built in levels, each with its own cells and placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 54
+
+   * - level
+     - cells
+     - placement and load
+   * - port buffer
+     - BUFx16f, SLVT
+     - at the core's west edge beside ``clk``, driving the root cluster
+   * - root cluster
+     - eight unit gates and the divider's gate (ICGx5), eight ungated roots
+       (BUFx12, SLVT)
+     - 6 um into the core from the port buffer, each on the line towards the
+       centre of its own registers. Each ungated root serves the ungated
+       registers of one of eight regions (four columns by two rows)
+   * - branch trees
+     - BUFx12, SLVT
+     - built by the tree builder below every gate and every ungated root, in
+       clusters of at most 30 sinks within 30 um
+   * - register-enable gates
+     - ICGx1 from synthesis
+     - beside their registers, each with a tree of its own below it
+   * - far-sink buffers
+     - BUFx12, SLVT
+     - one for each 10 um square of sinks whose clock slew at SS exceeds
+       50 ps, at the sinks' centre
+   * - balance chains
+     - BUFx2 RVT, ending in BUFx12 SLVT where the chain drives registers
+     - ahead of a branch that arrives early
+   * - macro clocks
+     - a copy of the nearest ungated leaf buffer
+     - beside that leaf buffer, fed from its net, one for each macro
+
+The macros are taken off the clock while the trees are built and hung on the
+ungated trees afterwards, so that they are clocked with the registers rather
+than ahead of them.
+
+Each tree net's registers form a group. A group whose mean arrival at SS is
+early gets a chain of buffers ahead of its own tree, so that gated and ungated
+branches and the registers behind a register-enable gate arrive together.
+Chains aim at a mean of 315 ps at SS with placement parasitics, a step of 35 ps
+for each buffer, and stop short of taking the group's latest register past
+340 ps. The target sits near the middle of the spread, so that port registers,
+whose skew is measured against the mean, stay within 55.6 ps of it, and the
+ceiling leaves the routed tree under the 350 ps insertion limit. A chain ahead
+of a gate's clock pin ends in a small buffer, because it toggles while the gate
+is off. Nothing is made faster, so the latest group sets the insertion delay.
+
+The tree of run route-j chose these settings. Its idle clock power at TT was
+2.20 mW of the 2.57 mW of idle standard-cell power, made up as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 22
+
+   * - level
+     - cells
+     - idle power at TT
+   * - ungated branch trees
+     - 70
+     - 0.80 mW
+   * - balance chains (55 of them ending in BUFx12)
+     - 275
+     - 0.57 mW (0.46 mW in the BUFx12 ends)
+   * - macro clocks
+     - 20
+     - 0.28 mW
+   * - far-sink buffers
+     - 120
+     - 0.18 mW
+   * - gated branch trees
+     - 1,539
+     - 0.12 mW
+   * - ungated roots, port buffer, root gates
+     - 18
+     - 0.12 mW
+
+The BUFx12 chain ends, most of them ahead of a gate's clock pin, cost as much
+as the idle ratio's whole margin, so chains that drive one clock pin now end in
+a BUFx2. The latest registers of route-j (353 ps) were padded to the target
+by their group's mean while a few of their sinks stood behind far-sink buffers,
+which the ceiling now prevents.
 
 DFT
 ===
 
 Every flip-flop is scanned into 12 balanced chains, shifted at 10 ns with every
 clock-gating test enable on ``scan_en``. The scan ports stand in the RTL with
-``scan_out`` tied low, and the chains are stitched after placement in placement
-order. With 11,621 flip-flops in the first synthesis, each chain holds 968 or
-969 of them.
+``scan_out`` tied low. Each chain enters through a buffer at its ``scan_in`` port
+and leaves through one at its ``scan_out`` port.
+
+The chains are first stitched after placement in placement order, and stitched
+again once the clock tree is built. The second stitching groups the flip-flops
+by the clock net at their clock pins, orders the groups by their position and
+each group's flip-flops by theirs, and cuts the sequence into 12 equal chains.
+Consecutive flip-flops of a group share one leaf buffer, so their clock arrivals
+differ by a few picoseconds and the link between them meets hold without a delay
+cell. Only the links between groups, whose arrivals can differ by up to the
+tree's skew, need hold repair. With 10,882 flip-flops in the frozen RTL, each
+chain holds 906 or 907 of them.
 
 Floorplan and power grid
 ========================
@@ -817,7 +925,14 @@ The four columns and two channels take 4 x 16.72 + 2 x 20 = 106.9 um, which
 leaves 20.7 um for the space between the halves and the strip of miss-unit and
 L2 link registers along the east edge.
 
-A column of four data macros is 4 x 42.0 = 168.0 um tall. Only 26.0 um remain
+A column of four data macros is 4 x 42.0 = 168.0 um tall, and the macros of a
+column stand 0.576 um apart. The lowest pin of a data macro (``rd_out[0]``) lies
+48 nm above the macro's lower edge, and the macro below is one wide M4
+obstruction, beside which M4 wants 72 nm of spacing to any wire. Abutted, the two
+macros leave that pin unreachable, so the gap must be at least 24 nm. It is 12 M4
+pitches, which keeps every macro on the M4 pin tracks and gives the pin's wire
+room to leave the gap. The rows stop 2 um short of every macro, so no cell
+stands in the gap. With the gaps a column is 169.7 um tall. Only 24.3 um remain
 in the 194 um core, so nothing of macro height fits above a column. The tag
 copies, stacked over a column, would need 168.0 + 46.8 = 214.8 um. They sit side
 by side instead (2 x 33.25 = 66.5 um by 46.8 um) at the north edge of the west
@@ -876,8 +991,11 @@ removing M8, M9, V7 and V8 only, so the PDK's DRC and LVS decks still apply.
 The die stops at M7, so no higher metal can contact the M7 straps along their
 length, and the chip grid can feed them only where they meet the block
 boundary. Every M7 strap therefore runs the full height of the die, and its two
-ends in the 2.7 um die margin on the north and south edges are the block's
-supply pins. No other shape is a supply pin.
+ends in the 2.7 um die margin on the north and south edges are supply pins.
+The M6 straps likewise run the full width of the die, and their ends in the
+margin on the east and west edges are supply pins too, so the grid is fed from
+all four edges (90 pins a rail on M7 and 40 on M6). No other shape is a supply
+pin.
 
 The straps may take at most 15% of the M6 tracks and 25% of the M7 tracks. Both
 layers have a 64 nm pitch, which gives 3,931 vertical M7 tracks and 3,262
@@ -920,7 +1038,7 @@ IR drop
 
 The static drop limit is 3% of 0.63 V, which is 18.9 mV per rail. It is the
 block's own drop, measured with the voltage sources only at the supply pins on
-the north and south edges, so it includes the drop along the M7 straps. In a
+the four edges, so it includes the drop along the M6 and M7 straps. In a
 hierarchy the limit is shared between the levels, since their drops add. This
 block takes all of it as the specification's limit for the block, and the
 chip-level share is left to integration.
