@@ -1037,8 +1037,11 @@ IR drop
 -------
 
 The static drop limit is 3% of 0.63 V, which is 18.9 mV per rail. It is the
-block's own drop, measured with the voltage sources only at the supply pins on
-the four edges, so it includes the drop along the M6 and M7 straps. In a
+block's own drop, measured with the voltage sources only at the supply pins, so
+it includes the drop along the straps. Sign-off feeds a rail only at its pins
+on the highest layer, the M7 strap ends, so its figure leaves the M6 pins on
+the east and west edges out. Fed there too, the drop of run route-j fell by
+0.8 points (run grid-b). In a
 hierarchy the limit is shared between the levels, since their drops add. This
 block takes all of it as the specification's limit for the block, and the
 chip-level share is left to integration.
