@@ -48,11 +48,36 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set swapped {}
 
-# one cell to its SLVT twin, once, leaving clock gates alone; 1 when swapped
+# The clock network from both clock ports down to the clock pins, dummy loads included. Its cells stay as they
+# are: in route-k a setup path's report also listed the launch clock's buffers, and swapping those moved the
+# arrivals of whole branches and broke hold at 186 endpoints.
+set kept {}
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [dict exists $kept [$inst getName]] \
+      || ![regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    dict set kept [$inst getName] 1
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+}
+puts "eco: [dict size $kept] cells on the clock network kept"
+
+# one cell to its SLVT twin, once, leaving the clock network and cells taken back alone; 1 when swapped
 proc swap_to_slvt {inst} {
-  global db swapped
+  global db swapped kept
   set master [[$inst getMaster] getName]
-  if {[dict exists $swapped [$inst getName]] || [string match ICG* $master] || ![regsub {_(L|R)$} $master {_SL} twin]} {
+  if {[dict exists $swapped [$inst getName]] || [dict exists $kept [$inst getName]] \
+    || ![regsub {_(L|R)$} $master {_SL} twin]} {
     return 0
   }
   set twin_master [$db findMaster $twin]
@@ -63,23 +88,49 @@ proc swap_to_slvt {inst} {
   return 1
 }
 
-for {set round 1} {$round <= 10} {incr round} {
-  set ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0]
-  if {![llength $ends]} {
-    break
-  }
-  set count 0
+proc cells_on {ends} {
+  set cells {}
   foreach end $ends {
     foreach pin [[$end path] pins] {
       set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL" || $iterm eq ""} {
-        continue
+      if {$iterm ne "NULL" && $iterm ne ""} {
+        dict set cells [[$iterm getInst] getName] [$iterm getInst]
       }
-      incr count [swap_to_slvt [$iterm getInst]]
     }
   }
-  puts "eco: setup round $round, [llength $ends] endpoints, $count cells swapped to SLVT"
-  report_worst_slack -max
+  return [dict values $cells]
+}
+
+# A swap can also speed up a short path through the same cell. Swaps on paths that then miss hold are taken
+# back and those cells kept out, and setup is repaired again without them.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  for {set round 1} {$round <= 10} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0]
+    if {![llength $ends]} {
+      break
+    }
+    set count 0
+    foreach inst [cells_on $ends] {
+      incr count [swap_to_slvt $inst]
+    }
+    puts "eco: setup round $round, [llength $ends] endpoints, $count cells swapped to SLVT"
+    report_worst_slack -max
+    if {!$count} {
+      break
+    }
+  }
+  set ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0]
+  set count 0
+  foreach inst [cells_on $ends] {
+    set name [$inst getName]
+    if {[dict exists $swapped $name]} {
+      $inst swapMaster [$db findMaster [dict get $swapped $name]]
+      dict unset swapped $name
+      dict set kept $name 1
+      incr count
+    }
+  }
+  puts "eco: hold pass $pass, [llength $ends] endpoints, $count swaps taken back"
   if {!$count} {
     break
   }
