@@ -11,7 +11,8 @@ specified in the interface document, and budgets and sizes in the specification.
 
 The block is not signed off. Every figure below names the run that made it, and
 the items still open are listed at the end. The figures come from the final
-database of run route-j. They are printed again from a later database by
+database of run route-k, after its ECO, and from sign-off run signoff-d on that
+database. They are printed again from a later database by
 ``make views VIEWS_RUN=<run>``, which writes ``lsu_power.rst`` and the
 comparison tables beside the views and the insertion figures to the comparison
 logs, and by ``scripts/check_lef.py --table`` for the pin table.
@@ -26,7 +27,7 @@ It has 1,606 signal pins and two supply pins, VDD and VSS.
 
 Signal pins are 24 nm wide and 84 nm deep, at the die edge. The table gives
 each group's span along its edge, measured from the south-west corner (run
-route-j).
+route-k).
 
 .. list-table::
    :header-rows: 1
@@ -188,17 +189,41 @@ The clock enters on M4 at the middle of the west edge, at y = 107.052 um.
 Supply pins
 -----------
 
-The supply pins are the ends of the vertical M7 straps, where the straps cross
-the 2.7 um die margin on the north and south edges. Each rail has 45 straps,
-0.544 um wide, and so 45 pin shapes on each of the two edges, 90 in all. The VDD
-and VSS straps of a pair stand 72 nm apart, with the pairs at a 5.6 um pitch.
-The VSS shapes span x = 4.428 + 5.6\ *k* to 4.972 + 5.6\ *k* um and the VDD
-shapes x = 5.044 + 5.6\ *k* to 5.588 + 5.6\ *k* um, for *k* = 0 to 44. The die
-stops at M7, so the chip grid cannot contact the straps along their length. It
-must connect to every one of these shapes at both edges, because the drop
-figures below assume all 90 feed points of each rail. The grid of the next build
-also ends its M6 straps in supply pins on the east and west edges, and the LEF
-check and the current table then cover those pins too.
+The supply pins are the ends of the power straps where they cross the 2.7 um
+die margin (run route-k). Each rail has 45 vertical M7 straps, 0.544 um wide,
+which end in a pin shape on the north and on the south edge, and 20 horizontal
+M6 straps, 0.288 um wide, which end in a pin shape on the east and on the west
+edge. That gives 130 shapes a rail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 12 22 22 22
+
+   * - layer
+     - edges
+     - shapes a rail and edge
+     - VSS span (um)
+     - VDD span (um)
+     - *k*
+   * - M7
+     - north, south
+     - 45
+     - x = 4.428 + 5.6\ *k* to 4.972 + 5.6\ *k*
+     - x = 5.044 + 5.6\ *k* to 5.588 + 5.6\ *k*
+     - 0 to 44
+   * - M6
+     - east, west
+     - 20
+     - y = 4.556 + 10.8\ *k* to 4.844 + 10.8\ *k*
+     - y = 4.940 + 10.8\ *k* to 5.228 + 10.8\ *k*
+     - 0 to 19
+
+The die stops at M7, so the chip grid cannot contact the straps along their
+length. It must connect to every M7 shape at both edges, because the drop
+figures below assume all 90 M7 feed points of each rail. Sign-off feeds the
+rails at the M7 shapes only, so the M6 shapes carry no current in those figures.
+The chip should connect the M6 shapes as well. Fed there too, the drop of run
+route-j fell by 0.8 points (run grid-b).
 
 Scheduler and ROB
 =================
@@ -289,37 +314,38 @@ without derates. Macros and clock gates are left out of the counts.
    * - ``clk``
      - SS
      - 10,739
-     - 226.5
-     - 281.2
-     - 345.8
+     - 225.0
+     - 282.5
+     - 351.8
    * - ``clk_axi``
      - SS
      - 143
-     - 273.8
-     - 280.1
-     - 289.5
+     - 265.7
+     - 279.3
+     - 288.8
    * - ``clk``
      - FF
      - 10,739
-     - 145.1
-     - 185.4
-     - 237.6
+     - 151.7
+     - 183.3
+     - 250.4
    * - ``clk_axi``
      - FF
      - 143
-     - 179.2
-     - 183.0
-     - 188.0
+     - 169.5
+     - 179.0
+     - 185.3
 
-The figures are those of ``make compare-views`` on route-j, with an ideal edge
+The figures are those of ``make compare-views`` on route-k, with an ideal edge
 at the pin. Balance the chip's tree against the mean. The specification allows
-350 ps to the core registers and 420 ps through the divider. With the BUFx4
-driver of the constraints on ``clk``, as ``make check-insertion`` measures it,
-the latest core register is at 353.4 ps at SS (route-j), 3.4 ps over. The
-Liberty models carry the tree as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on ``clk``, 110.9 and 382.8 ps at SS and 76.5 and
-256.2 ps at FF. These span every clock pin, the clock gates and both edges
-included, so they are wider than the register figures above.
+350 ps to the core registers and 420 ps through the divider, and the core
+registers miss it. With the BUFx4 driver of the constraints on ``clk``, as
+``make check-insertion`` measures it, they are reached at 232.5 to 359.5 ps
+(mean 290.1 ps) at SS, so the latest is 9.5 ps over (route-k). The Liberty
+models carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs on ``clk``, 132.1 and 389.7 ps at SS and 88.8 and 274.7 ps at FF. These
+span every clock pin, the clock gates and both edges included, so they are
+wider than the register figures above.
 
 Divided clock
 -------------
@@ -362,9 +388,11 @@ Scan
 Every flip-flop is on one of 12 chains, ``scan_in[i]`` to ``scan_out[i]``. The
 chains are shifted at 10 ns (100 MHz) with ``scan_en`` high, which opens every
 clock-gating cell and disables the macros. ``scan_en`` must be held low in the
-functional mode. The chains were stitched by placement order, and their lengths
-and output polarity on the final database of route-j are given below (``make
-check-scan``, 1,035 shifts through every chain).
+functional mode. Each chain enters through a buffer at its ``scan_in`` pin. The
+chains were stitched after the clock tree, grouped by leaf clock net, so that
+most links join two flip-flops of one leaf buffer. Their lengths and output
+polarity on the final database of route-k are given below (``make check-scan``,
+1,035 shifts through every chain).
 
 .. list-table::
    :header-rows: 1
@@ -454,7 +482,7 @@ extracted parasitics. Units are the top-level instance-name prefixes. The cells
 that synthesis or the flow created at the top level, most of the combinational
 logic among them, are counted apart, and so are the clock buffers.
 
-.. list-table:: Power by unit, run route-j
+.. list-table:: Power by unit, run route-k
    :header-rows: 1
 
    * - group
@@ -466,39 +494,39 @@ logic among them, are counted apart, and so are the clock buffers.
      - TT idle (mW)
    * - ``axil_regs``
      - 454
-     - 0.087
      - 0.088
+     - 0.089
      - 0.044
      - 0.095
-     - 0.040
+     - 0.041
    * - ``cache_state``
      - 1,496
-     - 0.104
-     - 0.104
-     - 0.056
-     - 0.074
-     - 0.016
+     - 0.097
+     - 0.097
+     - 0.050
+     - 0.073
+     - 0.015
    * - ``clock_control``
      - 33
      - 0.067
      - 0.067
      - 0.013
-     - 0.082
-     - 0.014
+     - 0.081
+     - 0.013
    * - ``data_array``
      - 139
-     - 0.239
-     - 0.239
-     - 0.028
-     - 0.255
-     - 0.016
+     - 0.218
+     - 0.218
+     - 0.025
+     - 0.244
+     - 0.017
    * - ``divider``
      - 2
      - 0.006
      - 0.006
      - 0.006
-     - 0.007
-     - 0.007
+     - 0.008
+     - 0.008
    * - ``issue_control``
      - 6
      - 0.006
@@ -515,91 +543,91 @@ logic among them, are counted apart, and so are the clock buffers.
      - 0.006
    * - ``l2_response``
      - 673
-     - 0.026
-     - 0.026
-     - 0.026
+     - 0.027
+     - 0.027
+     - 0.027
      - 0.011
      - 0.011
    * - ``load_queue``
      - 2,339
-     - 0.558
-     - 0.558
-     - 0.060
-     - 0.614
+     - 0.568
+     - 0.568
+     - 0.062
+     - 0.622
      - 0.007
    * - ``mdp_control``
      - 68
-     - 0.064
+     - 0.065
      - 0.066
      - 0.002
      - 0.077
      - 0.000
    * - ``miss_unit``
      - 840
-     - 0.115
-     - 0.116
-     - 0.023
-     - 0.116
-     - 0.003
+     - 0.123
+     - 0.124
+     - 0.030
+     - 0.118
+     - 0.004
    * - ``pipe0``
      - 726
-     - 0.969
-     - 0.969
-     - 0.020
-     - 1.167
+     - 0.984
+     - 0.984
+     - 0.019
+     - 1.189
      - 0.003
    * - ``pipe1``
      - 726
-     - 0.509
-     - 0.509
+     - 0.514
+     - 0.514
      - 0.020
-     - 0.601
+     - 0.609
      - 0.003
    * - ``rob_interface``
      - 54
-     - 0.065
-     - 0.065
+     - 0.068
+     - 0.068
      - 0.052
-     - 0.078
+     - 0.082
      - 0.062
    * - ``sta_pipe``
      - 421
-     - 0.305
-     - 0.305
-     - 0.014
-     - 0.359
-     - 0.003
+     - 0.321
+     - 0.321
+     - 0.019
+     - 0.371
+     - 0.004
    * - ``store_commit``
      - 668
-     - 0.137
-     - 0.137
+     - 0.143
+     - 0.144
      - 0.019
-     - 0.146
+     - 0.153
      - 0.002
    * - ``store_queue``
      - 1,986
-     - 0.436
-     - 0.436
-     - 0.054
-     - 0.470
+     - 0.453
+     - 0.453
+     - 0.055
+     - 0.491
      - 0.006
    * - cells without a unit prefix
-     - 67,807
-     - 4.631
-     - 4.606
-     - 1.130
-     - 4.695
-     - 0.296
+     - 64,484
+     - 4.633
+     - 4.608
+     - 1.155
+     - 4.667
+     - 0.303
    * - clock buffers and their dummy loads
-     - 2,734
-     - 7.810
-     - 7.810
-     - 2.694
-     - 8.286
-     - 2.140
+     - 2,692
+     - 6.775
+     - 6.774
+     - 2.236
+     - 7.171
+     - 1.691
    * - ``macros``
      - 20
-     - 51.165
+     - 51.157
      - 51.013
      - 51.003
      - 51.013
@@ -613,23 +641,24 @@ logic among them, are counted apart, and so are the clock buffers.
      - not added
    * - standard cells
      - 
-     - 16.144
-     - 16.123
-     - 4.277
-     - 17.147
-     - 2.641
+     - 15.165
+     - 15.145
+     - 3.849
+     - 16.078
+     - 2.203
    * - total
      - 
-     - 114.708
-     - 67.136
-     - 55.280
-     - 68.159
-     - 53.644
+     - 113.722
+     - 66.158
+     - 54.852
+     - 67.090
+     - 53.206
 
-Idle over busy standard-cell power: SS 26.5%, TT 15.4% (run route-j).
+Idle over busy standard-cell power: SS 25.4%, TT 13.7% (run route-k).
 
-The idle ratio is judged at TT by ``make check-idle``. At SS, where leakage at
-100 C dominates the idle window, the same windows give a higher ratio.
+The idle ratio is judged at TT by ``make check-idle``, which gives 13.7% on
+route-k, within the specification's 15%. At SS, where leakage at 100 C
+dominates the idle window, the same windows give a higher ratio.
 
 The macros have typical-only Liberty views. Sign-off adds the specification's
 2.5 mW for each fakeram_256x64 and fakeram7_64x256 and 1.2 mW for each
@@ -638,7 +667,7 @@ fakeram7_256x32 to their Liberty power, so the macro rows are estimates.
 Current and IR drop
 -------------------
 
-.. list-table:: Current at the supply pins, SS workload, run route-j
+.. list-table:: Current at the supply pins, SS workload, run route-k
    :header-rows: 1
 
    * - rail
@@ -648,31 +677,55 @@ Current and IR drop
      - largest pin (mA)
      - smallest pin (mA)
    * - VDD
+     - east
+     - 20
+     - 0.0
+     - 0.00
+     - 0.00
+   * - VDD
+     - west
+     - 20
+     - 0.0
+     - 0.00
+     - 0.00
+   * - VDD
      - north
      - 45
-     - 101.2
-     - 4.62
-     - 1.04
+     - 100.4
+     - 4.57
+     - 1.03
    * - VDD
      - south
      - 45
-     - 80.9
-     - 2.97
-     - 1.03
+     - 80.1
+     - 2.95
+     - 1.01
+   * - VSS
+     - east
+     - 20
+     - 0.0
+     - 0.00
+     - 0.00
+   * - VSS
+     - west
+     - 20
+     - 0.0
+     - 0.00
+     - 0.00
    * - VSS
      - north
      - 45
-     - 100.6
-     - 3.97
-     - 1.05
+     - 99.9
+     - 3.93
+     - 1.04
    * - VSS
      - south
      - 45
-     - 81.4
-     - 2.98
-     - 1.03
+     - 80.6
+     - 2.97
+     - 1.01
 
-.. list-table:: Static IR drop, SS workload, run route-j
+.. list-table:: Static IR drop, SS workload, run route-k
    :header-rows: 1
 
    * - rail
@@ -682,17 +735,17 @@ Current and IR drop
      - left to the chip (mV)
      - worst at
    * - VDD
-     - 80.1 (12.71%)
+     - 79.5 (12.62%)
+     - 34.4
+     - 18.9
+     - -60.6
+     - ``data_array.half_column[1].way_macro[1].bank.macro`` (177.7, 86.0)
+   * - VSS
+     - 78.6 (12.48%)
      - 34.8
      - 18.9
-     - -61.2
-     - ``data_array.half_column[0].way_macro[5].bank.macro`` (161.0, 86.3)
-   * - VSS
-     - 79.3 (12.59%)
-     - 35.1
-     - 18.9
-     - -60.4
-     - ``data_array.half_column[0].way_macro[5].bank.macro`` (161.0, 85.9)
+     - -59.7
+     - ``data_array.half_column[1].way_macro[1].bank.macro`` (177.7, 85.6)
 
 The specification's limit is 3% of 0.63 V, 18.9 mV per rail, for the block and
 the chip grid together, since their drops add. The block alone takes more than
@@ -720,8 +773,8 @@ sign-off's rebuilt check holds them to the built ones.
        V8
    * - LEF abstract
      - ``lsu.lef``
-     - outline, signal pins on their edges and layers, the M7 strap ends as
-       supply pins, obstructions on M1 to M7 over the whole block
+     - outline, signal pins on their edges and layers, the M7 and M6 strap ends
+       as supply pins, obstructions on M1 to M7 over the whole block
    * - Liberty
      - ``lsu_ss.lib``, ``lsu_ff.lib``
      - timing models at SS (0.63 V, 100 C) and FF, from the routed block with
@@ -758,25 +811,26 @@ clock-to-output table against its load. These limits apply:
   figure of such a path is an estimate.
 * The models leave out the 5% derates of the block's own timing, and a chip's
   cell derates do not reach their scalar setup and hold constraints. With the
-  derates the block's port figures move by up to 31.5 ps (setup), 31.3 ps
-  (hold) and 38.1 ps (clock to output) at SS, and by up to 20.1, 18.8 and
-  23.8 ps at FF.
+  derates the block's port figures move by up to 33.3 ps (setup), 30.6 ps
+  (hold) and 38.2 ps (clock to output) at SS, and by up to 20.5, 19.9 and
+  23.6 ps at FF.
 * Setup and hold are scalars, figured with an ideal input edge. With the
   specification's BUFx4 driver on every input, the clock's among them, the
-  block's own setup and hold figures at SS differ from the model's by up to
-  22.5 ps (``dtlb_rsp2_ppn[1]``) and 21.4 ps (``axil_wvalid``), most on ports
-  that fan out to many registers.
+  block's own setup and hold figures at SS differed from the model's by up to
+  22.5 ps (``dtlb_rsp2_ppn[1]``) and 21.4 ps (``axil_wvalid``) on route-j (run
+  views-a), most on ports that fan out to many registers. This comparison was
+  not repeated on route-k.
 * Each output has one clock-to-output figure, the latest. The earliest arrival
-  is up to 30.1 ps earlier at FF (``scan_out[9]``) and 50.2 ps at SS
-  (``dtlb_req1_vpn[20]``), which a receiver's hold check must allow for.
+  is up to 30.0 ps earlier at FF (``scan_out[11]``) and 45.4 ps at SS
+  (``scan_out[5]``), which a receiver's hold check must allow for.
 
 ``scripts/compare_views.tcl`` (``make compare-views``) compares each model with
 the block's own timing at every port: the setup and hold of each input and the
 clock-to-output of each output, at the SS and FF corners, with the block
 constrained as the model was written. It fails when a figure lies more than
-2 ps from the block's. On route-j the largest differences were these:
+2 ps from the block's. On route-k the largest differences were these:
 
-.. list-table:: Model less block, largest difference (ps), run route-j
+.. list-table:: Model less block, largest difference (ps), run route-k
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -788,13 +842,13 @@ constrained as the model was written. It fails when a figure lies more than
    * - SS
      - 0.00
      - 0.00
-     - -0.16 (``dtlb_req2_vpn[13]``)
-     - +50.16 (``dtlb_req1_vpn[20]``)
+     - -0.32 (``axil_wready``)
+     - +45.36 (``scan_out[5]``)
    * - FF
      - 0.00
      - 0.00
-     - -0.12 (``dtlb_req0_vpn[46]``)
-     - +30.14 (``scan_out[9]``)
+     - -0.09 (``dtlb_req2_vpn[14]``)
+     - +30.00 (``scan_out[11]``)
 
 The script writes every port's figures to ``compare/ss.tsv`` and
 ``compare/ff.tsv`` beside the views.
@@ -802,8 +856,9 @@ The script writes every port's figures to ``compare/ss.tsv`` and
 Open items
 ==========
 
-The block is not signed off. These items fail, each with its figure from the
-run named.
+The block is not signed off. Sign-off run signoff-d on route-k met setup at
+every corner and passed routing, DRC and LVS. These items fail, each with its
+figure.
 
 .. list-table::
    :header-rows: 1
@@ -813,32 +868,23 @@ run named.
      - figure
      - run
    * - hold at every corner, 8 ps uncertainty
-     - -38.0 ps at FF (217 endpoints in ``func``, 228 in ``shift``), -25.1 ps at TT, -7.2 ps at SS, all at scan inputs
-     - signoff-b
+     - one input path misses by 2.2 ps at FF in both modes
+       (``dtlb_rsp0_ppn[19]`` to ``pipe0.s4_ppn[19]``)
+     - signoff-d
    * - slew, 320 ps
-     - 112 data pins over the limit at SS, worst 386 ps
-     - signoff-b
-   * - port buffers
-     - ``scan_in[0]`` meets its first scan flip-flop without a buffer
-     - signoff-b
+     - 27 data pins over the limit at SS, worst 337 ps (42 at TT, 60 at FF)
+     - signoff-d
    * - skew at port registers, 55.6 ps
-     - two registers (``pipe1.s1_lq_index``) 63.5 ps from the mean at SS and 55.9 ps at TT
-     - signoff-b
+     - ``l2_request.l2_req_id[1]`` 60.0 ps after the mean at SS, 58.9 ps at TT
+       and 59.1 ps at FF (172 of 1,352 port registers over at SS)
+     - signoff-d
    * - clock slew, 60 ps
-     - 17 clock pins at 60 to 65 ps at TT
-     - signoff-b
-   * - insertion delay, 350 ps to core registers
-     - 353.4 ps to the latest core register at SS, with the BUFx4 driver on ``clk``
-     - route-j, ``make check-insertion``
+     - 10 clock pins at up to 76.9 ps at TT
+     - signoff-d
    * - static IR drop, 3% per rail
-     - 12.71% on VDD, 12.59% on VSS
-     - views-a, ``signoff run --only power,ir``
-   * - routing
-     - 12 M4 spacing violations where two data macros abut
-     - route-j, signoff-b
-   * - idle standard-cell power, 15% of the workload's
-     - 15.4% at TT (26.5% at SS, views-a)
-     - route-j, ``make check-idle``
-   * - size, about 50,000 cells
-     - 71,248 standard cells by sign-off's count
-     - signoff-b
+     - 12.6% on VDD, 12.5% on VSS, fed at the M7 pins alone
+     - signoff-d
+   * - insertion delay, 350 ps to core registers
+     - 359.5 ps to the latest core register at SS, with the BUFx4 driver on
+       ``clk``
+     - route-k, ``make check-insertion``
