@@ -119,9 +119,59 @@ table.
      - 0
      - 12
      - 26,666
+   * - place-k
+     - d93d2ef
+     - placed
+     - +2.15
+     - 0
+     - not run
+     - not run
+     - not run
+     - 25,631
+   * - route-k
+     - d93d2ef
+     - tree cts-i, repaired (placement parasitics)
+     - +0.35
+     - 0
+     - +5.57
+     - not run
+     - not run
+     - 26,349
+   * - route-k
+     - d93d2ef
+     - global route, clock nets first, repaired
+     - +0.06
+     - 0
+     - +4.92
+     - 0
+     - not run
+     - not reported
+   * - route-k
+     - d93d2ef
+     - detailed route, final (extracted)
+     - -65.49
+     - -3,862
+     - +1.65
+     - 0
+     - 0
+     - 26,519
+   * - route-k
+     - d93d2ef
+     - ECO (SLVT swaps, clock network kept, extracted)
+     - +0.04
+     - 0
+     - +0.14
+     - 0
+     - 0
+     - 26,519
 
 Sign-off checks that decided something are recorded too: mutants-baseline (the
 mutant check's baseline failing on the flattened RTL, and its fix). grid-a
 records the supply grid fed at the M7 strap ends and its estimated drop, and
 rtl-freeze the RTL freeze with its coverage. route-j records the first routed
-database and its ECO, and signoff-runs the full sign-off runs on it.
+database and its ECO, and signoff-runs the full sign-off runs on it. route-k
+records the run with gaps between stacked macros, chains stitched by clock
+branch and hold repaired before routing, with three forms of the tree. grid-b
+records the power at SS by unit and the attempts on the static drop, views-a
+the hand-off views and their comparison with the block, and make-stamps the
+stage rules that follow their inputs' content.

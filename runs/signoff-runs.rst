@@ -108,3 +108,53 @@ checks passed, record among them (every figure within 2% of
 runs/signoff.csv); routing, ir, slack, clocks and electrical are open, each
 failing item on the pending list; frozen, antenna, rebuilt and levels had
 nothing to judge. The figures equal those of signoff-b.
+
+signoff-d
+=========
+
+A full run (signoff 1.6d, 48 minutes, without --record) on the final
+database of route-k after its ECO, with the views rebuilt from it and
+committed (flow and configuration of commit 2037ba9). A first start of it
+was stopped after its rebuilt check failed on two Liberty files that the
+old views rule had left in the build folder (``lsu_fast.lib`` and
+``lsu_slow.lib``); they were removed and the run started again.
+
+Verdict ``SIGNOFF FAIL``: 25 checks passed, faults among them (9 of 9,
+the abutted data macros included) and rebuilt (5 of 5); routing and
+electrical failed only on pending rows that nothing fails under any more,
+record failed on two figures that moved, and ir, slack and clocks are open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, rebuilt, size, structure, bench, design, crossings, equiv,
+       coverage, placement, mutants, gatesim, lvs, rtl, grid, drc, power,
+       parasitics, corners, macros, exceptions, constrained, sdc, goals,
+       faults
+     - pass
+   * - routing
+     - no marker; the pending row for the M4 spacing at abutted macros
+       fails as stale
+   * - slack
+     - setup met at every corner in both modes (+0.0 ps at SS, +68.5 ps at
+       TT, +91.7 ps at FF in ``func``); hold -2.2 ps at FF at one endpoint
+       in each mode (``dtlb_rsp0_ppn[19]`` to ``pipe0.s4_ppn[19]/D``), +1.5
+       ps at SS and +0.2 ps at TT
+   * - electrical
+     - 27 pins over the 320 ps slew limit at SS (worst 337 ps), 42 at TT, 60
+       at FF; every port buffered, so the pending row for ``scan_in[0]``
+       fails as stale
+   * - clocks
+     - port skew 60.0 ps at SS (``l2_request.l2_req_id[1]``, 172 of 1,352
+       port registers over 55.6), 58.9 ps at TT, 59.1 ps at FF; clock slew
+       76.9 ps at TT (10 of 10,882 clock pins)
+   * - ir
+     - 12.6% on VDD, 12.5% on VSS (79.5 mV at a data macro at mid-height),
+       fed at the 90 M7 pin shapes of each rail
+   * - record
+     - ``hold_slack_ns`` -0.0023 against -0.0380 recorded, ``wire_length_um``
+       1.1044e+06 against 1.0515e+06
+
+Power at SS with the macros: 113.7 mW (route-j 114.7 mW).

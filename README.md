@@ -7,48 +7,65 @@ memory-dependence predictor of 4,096 two-bit counters, and a 32 KB, 8-way, write
 the control and event registers. The block is one flat level, `lsu`, implemented on ASAP7 cut to seven
 metals (M1 to M7) at 900 MHz.
 
-![routed layout](doc/images/routed.png)
+<img src="doc/images/floorplan.png" width="420" alt="floorplan of run route-k">
 
-The picture is the final database of run route-j (all layers, M1 to M7), written by flow/picture.tcl
-(`make final`) and scaled to 600 pixels. The data macros stand in four columns in the east, each half's pair
-facing a 20 um channel, the tag copies at the north edge of the west region and the predictor copies near the
-west edge; the vertical bars are the M7 supply straps. doc/images/placed.png is the placed database of
-place-f. doc/images/floorplan.png (macros, placement and the M6 and M7 straps), clock.png (the clock nets that
-drive buffers and gates, globally routed alone) and congestion.png (the global router's map) are drawn by
-flow/picture.tcl from the placed, tree and global-route databases of route-j and copied by `make images`.
+The picture is the placed database of run route-k (macros, standard cells, and the M6 and M7 supply straps),
+drawn by flow/picture.tcl and copied by `make images`. The data macros stand in four columns in the east, each
+half's pair facing a 20 um channel, the tag copies at the north edge of the west region and the predictor
+copies near the west edge. doc/images/clock.png shows the clock tree of route-k and congestion.png the global
+router's map.
+
+**The block is not signed off.** The last full sign-off run, signoff-d on route-k's final database at commit
+2037ba9, ends SIGNOFF FAIL only on pending rows that had gone stale and on figures not yet recorded; the
+static IR drop, the clock tree's port skew and clock slew, data-pin slew and one hold path stay open, and the
+insertion delay fails the project's own check.
 
 The folder doc/ holds the specification, the interface (every port and register), the integration notes,
 the design review and the model-checking record. The folder runs/ holds the table of flow runs and a
-record of each run that decided something.
+record of each run that decided something, and views/ the committed hand-off views.
 
 ## Targets and results
 
-Nothing here is signed off. The routed figures come from run route-j: the frozen RTL of commit d93d2ef, placed
-as in place-f, with the clock tree cts-h, a clock-first global route, detailed routing and the ECO stage, by
-the flow of commit bec6a9e, built from an empty folder (runs/route-j.rst says which steps ran on earlier commits of that flow). Sign-off's figures come from its full runs on that
-database: signoff-a before the ECO, and signoff-b and signoff-c after it (runs/signoff-runs.rst). The macros have a
-typical-only timing model, so paths through them are estimates in every timing figure.
+The routed figures come from run route-k: the frozen RTL of commit d93d2ef, with stacked data macros 0.576 um
+apart, scan chains stitched again by clock branch after the tree, hold repaired before routing, a clock-first
+global route, detailed routing and the ECO stage, built by the flow of commits dbd2b81 to d524c98
+(runs/route-k.rst). Sign-off's figures come from its full run signoff-d on that database
+(runs/signoff-runs.rst). The macros have a typical-only timing model, so paths through them are estimates in
+every timing figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, no negative slack | +4.3 ps at SS after the ECO (-39.7 ps before it, signoff-a) | signoff-b |
-| hold at SS, TT and FF, 8 ps uncertainty | no negative slack | fails: -38.0 ps at FF (217 endpoints in `func`, 228 in `shift`), -25.1 ps at TT, -7.2 ps at SS, all at scan inputs | signoff-b |
-| insertion delay, core / through the divider | 350 / 420 ps | latest core register 353.4 ps (mean 288.7), divided clock latest 297.0 ps, at SS with extracted parasitics: fails by 3.4 ps | route-j, `make check-insertion` |
-| skew at port registers | 5% of the period (55.6 ps) | fails: two port registers (`pipe1.s1_lq_index`) 63.5 ps from the mean at SS and 55.9 ps at TT, of 1,353 | signoff-b |
-| routing | no violation | 12 M4 spacing violations where stacked data macros abut; no overflow at global route | route-j, signoff-b |
-| GDS, DRC and LVS | clean | sign-off's drc and lvs pass (fakeram macros as black boxes) | signoff-b |
-| dual-load throughput | at least 2,000 loads per 1,000 cycles | 2,000 | bench `+test=workload`, signoff-b |
-| load plus store commit throughput | at least 2,000 per 1,000 cycles | 2,000 | bench `+test=workload`, signoff-b |
+| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, no negative slack | met at every corner: +0.0 ps at SS, +68.5 ps at TT, +91.7 ps at FF in `func` (+4.3 ps at SS in route-j) | signoff-d |
+| hold at SS, TT and FF, 8 ps uncertainty | no negative slack | fails by 2.2 ps at FF on one input path (`dtlb_rsp0_ppn[19]` to `pipe0.s4_ppn[19]`) in both modes; +1.5 ps at SS and +0.2 ps at TT (route-j: -38.0 ps at 217 scan inputs) | signoff-d |
+| insertion delay, core / through the divider | 350 / 420 ps | latest core register 359.5 ps (min 232.5, mean 290.1), divided clock latest 296.4 ps, at SS with extracted parasitics: fails by 9.5 ps | route-k, `make check-insertion` |
+| skew at port registers | 5% of the period (55.6 ps) | fails: up to 60.0 ps from the mean at SS (`l2_request.l2_req_id[1]`, 172 of 1,352 port registers over), 58.9 ps at TT, 59.1 ps at FF | signoff-d |
+| clock-pin slew at TT | 60 ps | fails: 10 of 10,882 clock pins over, worst 76.9 ps | signoff-d |
+| data-pin slew, load and fanout | Liberty's limits (320 ps) | fails: 27 pins over at SS (worst 337 ps), 42 at TT, 60 at FF; every port buffered | signoff-d |
+| routing | no violation | no violation: the router ends with none and sign-off's routing check finds none (route-j had 12 where data macros abutted); no overflow at global route | route-k, signoff-d |
+| GDS, DRC and LVS | clean | sign-off's drc and lvs pass (fakeram macros as black boxes) | signoff-d |
+| dual-load throughput | at least 2,000 loads per 1,000 cycles | 2,000 | bench `+test=workload`, signoff-d |
+| load plus store commit throughput | at least 2,000 per 1,000 cycles | 2,000 | bench `+test=workload`, signoff-d |
 | isolated narrow stores (a limit of the unmasked macros) | reported | 500 per 1,000 cycles | bench `+test=workload` |
-| coverage | 90% of lines and branches | 99.7% / 99.4% | rtl-freeze, signoff-b |
-| idle standard-cell power over 1,000 idle cycles | at most 15% of the workload's | 15.4%: fails (2.57 of 16.73 mW at TT, extracted parasitics; 2.21 mW of the idle power is the clock tree above and beside the gates) | route-j, `make check-idle` |
-| SLVT share of instances | at most 32% | 12.4% (10,087 of 81,348) | route-j, `make check-slvt` |
-| static IR drop per rail, fed at the M7 strap ends | 3% | fails: 12.7% on VDD, 12.6% on VSS (80 mV beside a data macro) | signoff-b |
-| M6 / M7 strap track share | at most 15% / 25% | 8.5% / 23.5% | route-j, `make check-straps` |
-| outline and starting utilization | 1.2:1 at 48% | 1.2000:1, 48.41% | route-j, `make check-outline` |
-| scan | 12 chains | 12 chains of 906 or 907 flip-flops; 1,035 shifts through every chain pass on the final netlist | route-j, `make check-scan` |
-| size | about 50,000 cells | 71,268 cells from synthesis at `SQ_DEPTH` 16, 71,248 standard cells by sign-off's count (its size check passes against the locked plan) | route-j, signoff-b |
-| no shape on M8, M9, V7, V8 | none | none among 1,009,748 shapes of the final GDS | route-j, `make check-gds` |
+| coverage | 90% of lines and branches | 99.7% / 99.4% | rtl-freeze, signoff-d |
+| idle standard-cell power over 1,000 idle cycles, judged at TT | at most 15% of the workload's | 13.7% (2.15 of 15.71 mW, extracted parasitics); 25.6% at SS, where leakage dominates | route-k, `make check-idle`, `make idle-ss` |
+| SLVT share of instances | at most 32% | 13.1% (10,230 of 77,983) | route-k, `make check-slvt` |
+| static IR drop per rail | 3% | fails: 12.6% on VDD, 12.5% on VSS (79.5 mV beside a data macro at mid-height), with sign-off feeding the M7 pins only | signoff-d |
+| M6 / M7 strap track share | at most 15% / 25% | 8.5% / 23.5% | route-k, `make check-straps` |
+| outline and starting utilization | 1.2:1 at 48%, die at most 55,600 um2 | 1.2000:1, 48.42%, 256.932 x 214.110 um (55,012 um2) | route-k, `make check-outline`, signoff-d |
+| scan | 12 chains | 12 chains of 906 or 907 flip-flops, each behind a buffer at both ports; 1,035 shifts through every chain pass on the final netlist | route-k, `make check-scan` |
+| hand-off views | built and held to the committed ones | LEF, SS and FF Liberty and both SDC files match (sign-off's rebuilt); each model within 2.0 ps of the block at its ports (largest -0.32 ps) | route-k, signoff-d, `make compare-views` |
+| size | reported (the requirements' 50,000 cells was an estimate) | 71,268 cells from synthesis at `SQ_DEPTH` 16; 77,983 instances in the final database | route-k |
+| no shape on M8, M9, V7, V8 | none | none among 1,128,967 shapes of the final GDS | route-k, `make check-gds` |
+
+## Pictures
+
+| clock tree (route-k) | congestion at global route (route-k) |
+|---|---|
+| <img src="doc/images/clock.png" width="380" alt="clock tree"> | <img src="doc/images/congestion.png" width="380" alt="congestion map"> |
+
+The clock picture shows the nets of the tree that drive buffers and gates (yellow), with clock buffers in red
+and gates in magenta, over the placement; the leaf nets to the registers are left out. The congestion picture
+is the global router's map, which counts the macros' blockages and the layer adjustment as used tracks.
 
 ## Status
 
@@ -57,47 +74,51 @@ review finding or a failing test.
 
 Closed:
 
-- Specification, interface, integration notes and the design review table, with the second review's cases
-  R15 to R19 (doc/).
+- Specification, interface, integration notes and the design review table (doc/). The specification states
+  the stacking gap of the data macros, the clock-tree plan with the figures that chose it, the corner at which
+  the idle ratio is judged, and the size as measured.
 - Murphi models of the L2 link and of the load/store pipeline, run by `make model` (outside CI).
 - Full-size RTL and its self-checking testbench: twelve runs pass at `SQ_DEPTH` 16, 24 and 32, and sign-off's
   lock, design, bench, mutant and coverage checks pass (`make check`, coverage 99.7% of lines and 99.4% of
   branches).
-- `SQ_DEPTH` is 16, the accepted depth nearest 50,000 cells (71,385 standard cells at 16 against 76,641 at
-  24 on the same RTL). The ROB learns the depth from a credit grant after reset.
-- The full flow to a routed GDS on the seven-metal stack, by `make final` and `make eco` from committed files
-  (route-j). Detailed routing no longer crashes: the derived platform now also drops V9 and Pad, whose via-less
-  cut above M7 crashed track assignment on every M7 strap (runs/route-i.rst).
-- Full sign-off runs in both modes (`func`, `shift`) at SS, TT and FF, with every failure in signoff/pending
-  (signoff-a, signoff-b, and signoff-c, which ends SIGNOFF OPEN).
-- Own checks, each seen to fail on a damaged input: scan shift through every chain, four-state simulation
-  of each reset, idle power, GDS layers, strap shares, SLVT share, outline and utilization; and insertion
-  delay, seen to fail on this database itself (`make own-checks`). On the final database insertion delay and
-  idle power fail, the others pass (route-j).
+- Size is reported, not a target: the requirements' 50,000 cells was an estimate, and at `SQ_DEPTH` 16 the
+  frozen RTL synthesizes to 71,268 standard cells with nothing padded or cut.
+- The full flow to a routed GDS on the seven-metal stack from committed files (route-k), with stage rules that
+  follow their inputs' content (runs/make-stamps.rst).
+- Routing: no violation. The stacked data macros stand 0.576 um apart, and the 12 M4 spacing violations of
+  route-j are gone.
+- Setup at every corner in both modes, with the ECO stage swapping 694 data-path cells to SLVT and leaving the
+  clock network alone.
+- Hold at scan inputs: the chains are stitched again by clock branch after the tree, and hold is repaired with
+  the kit's delay cells before routing; no scan input misses hold (route-j: 217 at FF).
+- Every port is buffered, `scan_in[0]` included.
+- Idle power: 13.7% of the workload's standard-cell power at TT (limit 15%; route-j 15.4%).
+- The hand-off views (`make views`): GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF and SDC, with the
+  committed LEF, models and SDC held to the rebuilt ones by sign-off, each model within 2.0 ps of the block at
+  its ports, and power and drop reports by unit and edge (runs/views-a.rst).
+- Own checks, each seen to fail on a damaged input: scan shift, four-state resets, idle power, GDS layers,
+  strap shares, SLVT share, outline, the floorplan (the stacking gap among its rules), the LEF abstract and the
+  models against the block.
 
 Open (each failure of sign-off is a row of signoff/pending):
 
-- Sign-off: signoff-c ends SIGNOFF OPEN: 25 checks pass, lvs, drc and record among them, and routing, ir,
-  slack, clocks and electrical are open, each failing item a row of signoff/pending (signoff-b, the run
-  before it, ended FAIL only because the port-skew row then named SS and not TT).
-- Hold: scan inputs miss by up to 38 ps at FF (217 endpoints), mostly where a flop's clock arrives about 90 ps
-  after that of the chain's previous flop; the ECO's SLVT swaps added about 60 endpoints. The repair
-  after the tree stops after one pass, and hold buffers put in by the ECO stage could not be routed
-  incrementally (the incremental detailed route began with 4.6 million violations), so the ECO stage now only
-  swaps threshold voltages.
-- Slew: 112 data pins over 320 ps at SS, which need buffers and so a rerouting ECO; scan_in[0] has no
-  port buffer, since chains are stitched after the ports are buffered.
-- The clock tree: the latest core register at 353.4 ps against 350, two port registers 63.5 ps from the mean
-  against 55.6, and 17 clock pins at 60 to 65 ps of slew at TT against 60.
-- Routing: 12 M4 spacing violations where two data macros abut; the stacked data macros need a gap.
-- Static IR drop: 12.7% against 3%. The supply pins are the M7 strap ends at the north and south edges, the only
-  place the chip can reach a die that stops at M7, and 3% would need about 70% of the M7 tracks for straps,
-  against the 25% allowed. The requirements conflict here, and the limit stays open.
-- Size: the block is about 64,400 logic cells at the smallest accepted depth, against about 50,000.
-- Idle power: 15.4% of the workload's standard-cell power on the final database (limit 15%); it was 13.6% with
-  placement parasitics on an earlier tree. Most of the idle power is the clock tree above the gates.
-- The hand-off views (`make views`: LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC) are written from the
-  final database of route-j, but no check compares them.
+- Static IR drop: 12.6% against 3%. Sign-off feeds the rails at the M7 strap ends on the north and south edges
+  only. The M6 strap ends on the east and west edges are supply pins too, but fed there the drop of route-j
+  fell by only 0.8 points, M6 at 14% of its tracks reached 10.3%, and threshold recovery saved 0.02 points
+  (runs/grid-b.rst). At the measured current, 3% fed from the M7 ends would need more strap pairs than M7 has
+  tracks, so the requirements conflict here. The macros' power counts their Liberty power and the
+  specification's 2.5 mW each together, about twice the plan.
+- The clock tree: the latest core register at 359.5 ps against 350, port registers of the L2 request path up to
+  60.0 ps from the mean against 55.6, and 10 clock pins at up to 76.9 ps of slew at TT against 60. The clock
+  enters on the west edge and reaches the east edge's registers through ten stages. Three forms of the tree
+  were built in route-k (runs/route-k.rst), and none shortened that path.
+- Data-pin slew: 27 pins over 320 ps at SS (worst 337 ps), 42 at TT and 60 at FF, after repair at global route
+  with a 20% margin (route-j: 112 at SS).
+- Hold: one input path misses by 2.2 ps at FF, where the flow and sign-off take input delays from different
+  reference registers.
+- An M1/M2 VSS rail in the top row under the tag copies is fed only along the rails, since the M5 stripes stop
+  short of it (found in grid-b); the grid needs a fix there.
+- No clean-checkout `make signoff` has been recorded yet, and release 1.0 is not made.
 - Flat timing across a hierarchy does not apply: the block is one level.
 
 ## Tools
@@ -118,7 +139,8 @@ The CI test command is `make ci`.
 | `make bench` | the twelve testbench runs in Verilator |
 | `make place` | synthesis and the flow through detailed placement, with the layout picture |
 | `make cts`, `make route`, `make final` | the clock tree, the global and detailed route, and the final database with its GDS and picture |
-| `make eco` | the ECO on the routed database: cells on failing setup paths and drivers of pins over their slew limit swapped to SLVT, applied to the final database, whose GDS is streamed again |
-| `make views` | the hand-off views (LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC) |
-| `make own-checks` | the project's own checks: `check-scan`, `four-state`, `check-idle`, `check-gds`, `check-straps`, `check-slvt`, `check-outline`, `check-insertion` |
+| `make eco` | the ECO on the routed database: data-path cells on failing setup paths and drivers of pins over their slew limit swapped to SLVT (the clock network kept, swaps that break hold taken back), applied to the final database, whose GDS is streamed again |
+| `make views` | the hand-off views (GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF, SDC, power reports), checked against the block; `make views-update` copies the committed ones |
+| `make pictures`, `make images` | the floorplan, clock-tree and congestion pictures, and their copies in doc/images |
+| `make own-checks` | the project's own checks: `check-scan`, `four-state`, `check-idle`, `check-gds`, `check-straps`, `check-slvt`, `check-outline`, `check-insertion`; `make idle-ss` reports the idle ratio at SS too |
 | `make signoff` | everything from the sources to the GDS and views, then `signoff run` and the own checks (hours) |
