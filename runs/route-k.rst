@@ -236,7 +236,8 @@ busy power at 15.71 mW (route-j 16.73 mW). The insertion delay fails by
 Sign-off
 ========
 
-signoff-d ran in full on this database (runs/signoff-runs.rst): routing,
+signoff-d and signoff-e ran in full on this database (runs/signoff-runs.rst);
+signoff-e, with the pending list brought up to date, ends SIGNOFF OPEN. Routing,
 drc, lvs, rebuilt and faults pass, setup is met at every corner, and the
 items left open are the static drop (12.6%), the port skew (60.0 ps at SS
 against 55.6), ten clock pins over 60 ps of slew at TT (76.9 ps), 27 data

@@ -158,3 +158,13 @@ record failed on two figures that moved, and ir, slack and clocks are open.
        1.1044e+06 against 1.0515e+06
 
 Power at SS with the macros: 113.7 mW (route-j 114.7 mW).
+
+signoff-e
+=========
+
+The same full run on the same database with ``--record``, after the pending
+list was brought up to date (commit 4f40a95, 56 minutes, beside the end of
+signoff-d). Verdict ``SIGNOFF OPEN``: 26 checks passed, routing, rebuilt and
+faults among them; ir, slack, clocks and electrical are open, each failing
+item on the pending list, with the figures of signoff-d; record had nothing
+to judge, since this run wrote runs/signoff.csv.

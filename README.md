@@ -15,10 +15,10 @@ half's pair facing a 20 um channel, the tag copies at the north edge of the west
 copies near the west edge. doc/images/clock.png shows the clock tree of route-k and congestion.png the global
 router's map.
 
-**The block is not signed off.** The last full sign-off run, signoff-d on route-k's final database at commit
-2037ba9, ends SIGNOFF FAIL only on pending rows that had gone stale and on figures not yet recorded; the
-static IR drop, the clock tree's port skew and clock slew, data-pin slew and one hold path stay open, and the
-insertion delay fails the project's own check.
+**The block is not signed off.** The last full sign-off run, signoff-e on route-k's final database at commit
+4f40a95, ends SIGNOFF OPEN: 26 checks pass, and the static IR drop, the clock tree's port skew and clock slew,
+data-pin slew and one hold path stay open, each a row of signoff/pending. The insertion delay fails the
+project's own check.
 
 The folder doc/ holds the specification, the interface (every port and register), the integration notes,
 the design review and the model-checking record. The folder runs/ holds the table of flow runs and a
@@ -29,29 +29,29 @@ record of each run that decided something, and views/ the committed hand-off vie
 The routed figures come from run route-k: the frozen RTL of commit d93d2ef, with stacked data macros 0.576 um
 apart, scan chains stitched again by clock branch after the tree, hold repaired before routing, a clock-first
 global route, detailed routing and the ECO stage, built by the flow of commits dbd2b81 to d524c98
-(runs/route-k.rst). Sign-off's figures come from its full run signoff-d on that database
-(runs/signoff-runs.rst). The macros have a typical-only timing model, so paths through them are estimates in
+(runs/route-k.rst). Sign-off's figures come from its full runs signoff-d and signoff-e on that
+database, which gave the same figures (runs/signoff-runs.rst). The macros have a typical-only timing model, so paths through them are estimates in
 every timing figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, no negative slack | met at every corner: +0.0 ps at SS, +68.5 ps at TT, +91.7 ps at FF in `func` (+4.3 ps at SS in route-j) | signoff-d |
-| hold at SS, TT and FF, 8 ps uncertainty | no negative slack | fails by 2.2 ps at FF on one input path (`dtlb_rsp0_ppn[19]` to `pipe0.s4_ppn[19]`) in both modes; +1.5 ps at SS and +0.2 ps at TT (route-j: -38.0 ps at 217 scan inputs) | signoff-d |
+| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, no negative slack | met at every corner: +0.0 ps at SS, +68.5 ps at TT, +91.7 ps at FF in `func` (+4.3 ps at SS in route-j) | signoff-e |
+| hold at SS, TT and FF, 8 ps uncertainty | no negative slack | fails by 2.2 ps at FF on one input path (`dtlb_rsp0_ppn[19]` to `pipe0.s4_ppn[19]`) in both modes; +1.5 ps at SS and +0.2 ps at TT (route-j: -38.0 ps at 217 scan inputs) | signoff-e |
 | insertion delay, core / through the divider | 350 / 420 ps | latest core register 359.5 ps (min 232.5, mean 290.1), divided clock latest 296.4 ps, at SS with extracted parasitics: fails by 9.5 ps | route-k, `make check-insertion` |
-| skew at port registers | 5% of the period (55.6 ps) | fails: up to 60.0 ps from the mean at SS (`l2_request.l2_req_id[1]`, 172 of 1,352 port registers over), 58.9 ps at TT, 59.1 ps at FF | signoff-d |
-| clock-pin slew at TT | 60 ps | fails: 10 of 10,882 clock pins over, worst 76.9 ps | signoff-d |
-| data-pin slew, load and fanout | Liberty's limits (320 ps) | fails: 27 pins over at SS (worst 337 ps), 42 at TT, 60 at FF; every port buffered | signoff-d |
-| routing | no violation | no violation: the router ends with none and sign-off's routing check finds none (route-j had 12 where data macros abutted); no overflow at global route | route-k, signoff-d |
-| GDS, DRC and LVS | clean | sign-off's drc and lvs pass (fakeram macros as black boxes) | signoff-d |
-| dual-load throughput | at least 2,000 loads per 1,000 cycles | 2,000 | bench `+test=workload`, signoff-d |
-| load plus store commit throughput | at least 2,000 per 1,000 cycles | 2,000 | bench `+test=workload`, signoff-d |
+| skew at port registers | 5% of the period (55.6 ps) | fails: up to 60.0 ps from the mean at SS (`l2_request.l2_req_id[1]`, 172 of 1,352 port registers over), 58.9 ps at TT, 59.1 ps at FF | signoff-e |
+| clock-pin slew at TT | 60 ps | fails: 10 of 10,882 clock pins over, worst 76.9 ps | signoff-e |
+| data-pin slew, load and fanout | Liberty's limits (320 ps) | fails: 27 pins over at SS (worst 337 ps), 42 at TT, 60 at FF; every port buffered | signoff-e |
+| routing | no violation | no violation: the router ends with none and sign-off's routing check finds none (route-j had 12 where data macros abutted); no overflow at global route | route-k, signoff-e |
+| GDS, DRC and LVS | clean | sign-off's drc and lvs pass (fakeram macros as black boxes) | signoff-e |
+| dual-load throughput | at least 2,000 loads per 1,000 cycles | 2,000 | bench `+test=workload`, signoff-e |
+| load plus store commit throughput | at least 2,000 per 1,000 cycles | 2,000 | bench `+test=workload`, signoff-e |
 | isolated narrow stores (a limit of the unmasked macros) | reported | 500 per 1,000 cycles | bench `+test=workload` |
-| coverage | 90% of lines and branches | 99.7% / 99.4% | rtl-freeze, signoff-d |
+| coverage | 90% of lines and branches | 99.7% / 99.4% | rtl-freeze, signoff-e |
 | idle standard-cell power over 1,000 idle cycles, judged at TT | at most 15% of the workload's | 13.7% (2.15 of 15.71 mW, extracted parasitics); 25.6% at SS, where leakage dominates | route-k, `make check-idle`, `make idle-ss` |
 | SLVT share of instances | at most 32% | 13.1% (10,230 of 77,983) | route-k, `make check-slvt` |
-| static IR drop per rail | 3% | fails: 12.6% on VDD, 12.5% on VSS (79.5 mV beside a data macro at mid-height), with sign-off feeding the M7 pins only | signoff-d |
+| static IR drop per rail | 3% | fails: 12.6% on VDD, 12.5% on VSS (79.5 mV beside a data macro at mid-height), with sign-off feeding the M7 pins only | signoff-e |
 | M6 / M7 strap track share | at most 15% / 25% | 8.5% / 23.5% | route-k, `make check-straps` |
-| outline and starting utilization | 1.2:1 at 48%, die at most 55,600 um2 | 1.2000:1, 48.42%, 256.932 x 214.110 um (55,012 um2) | route-k, `make check-outline`, signoff-d |
+| outline and starting utilization | 1.2:1 at 48%, die at most 55,600 um2 | 1.2000:1, 48.42%, 256.932 x 214.110 um (55,012 um2) | route-k, `make check-outline`, signoff-e |
 | scan | 12 chains | 12 chains of 906 or 907 flip-flops, each behind a buffer at both ports; 1,035 shifts through every chain pass on the final netlist | route-k, `make check-scan` |
 | hand-off views | built and held to the committed ones | LEF, SS and FF Liberty and both SDC files match (sign-off's rebuilt); each model within 2.0 ps of the block at its ports (largest -0.32 ps) | route-k, signoff-d, `make compare-views` |
 | size | reported (the requirements' 50,000 cells was an estimate) | 71,268 cells from synthesis at `SQ_DEPTH` 16; 77,983 instances in the final database | route-k |
