@@ -248,11 +248,14 @@ What the next run needs
 =======================
 
 - The clock path to the east edge: ten stages, 165 ps of them before the
-  north-east region's tree begins. The trunks of the third form were
-  placed on straight lines from the root cluster, across the macro field,
-  and held fixed, so some of their buffers may have stood over macros; a
-  trunk through the channels, or a branch of its own for the L2 link's
-  registers, is the next form to try.
+  north-east region's tree begins. The trunks do not shorten it. Their
+  buffers were legalized before the tree (at most 17.8 um of displacement,
+  none left over a macro), and a fourth build after the runs above, cts-i
+  with the same trunks, gave the same latest register (455.4 ps, min 267.7,
+  mean 322.0, slew 52.3 ps, port skew 133.4 ps) and was stopped after that
+  report: five BUFx12 stages cost more than the long wire they replace. A
+  branch of its own for the L2 link's registers, fed near the root, is the
+  next form to try.
 - Slew after routing: repair at global route kept 20% in hand and still
   left 27 pins over at SS, so either a larger margin there or buffers in a
   rerouting ECO.
