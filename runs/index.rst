@@ -171,7 +171,7 @@ records the supply grid fed at the M7 strap ends and its estimated drop, and
 rtl-freeze the RTL freeze with its coverage. route-j records the first routed
 database and its ECO, and signoff-runs the full sign-off runs on it. route-k
 records the run with gaps between stacked macros, chains stitched by clock
-branch and hold repaired before routing, with three forms of the tree. grid-b
+branch and hold repaired before routing, with four forms of the tree. grid-b
 records the power at SS by unit and the attempts on the static drop, views-a
 the hand-off views and their comparison with the block, and make-stamps the
 stage rules that follow their inputs' content.

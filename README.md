@@ -110,7 +110,7 @@ Open (each failure of sign-off is a row of signoff/pending):
   specification's 2.5 mW each together, about twice the plan.
 - The clock tree: the latest core register at 359.5 ps against 350, port registers of the L2 request path up to
   60.0 ps from the mean against 55.6, and 10 clock pins at up to 76.9 ps of slew at TT against 60. The clock
-  enters on the west edge and reaches the east edge's registers through ten stages. Three forms of the tree
+  enters on the west edge and reaches the east edge's registers through ten stages. Four forms of the tree
   were built in route-k (runs/route-k.rst), and none shortened that path.
 - Data-pin slew: 27 pins over 320 ps at SS (worst 337 ps), 42 at TT and 60 at FF, after repair at global route
   with a 20% margin (route-j: 112 at SS).
