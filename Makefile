@@ -8,7 +8,7 @@ VERILATOR_THREADS := 4
 include mk/stamps.mk mk/flow.mk
 -include $(filter-out mk/stamps.mk mk/flow.mk,$(wildcard mk/*.mk))
 
-.PHONY: all lock check bench-build bench ci own-checks signoff clean pictures images
+.PHONY: all lock check bench-build bench ci placed-checks own-checks signoff clean pictures images
 
 all: place
 
@@ -32,7 +32,11 @@ bench: bench-build
 	  build/bench/obj/lsu_tb $$args +period_ns=1.111 | tail -n 3; \
 	done
 
-ci: check flow-ci early floorplan-check
+# sign-off's source checks run beside the flow, and the placed database's checks after it
+ci: check placed-checks
+
+placed-checks: flow-ci
+	$(MAKE) --no-print-directory early floorplan-check
 
 # the project's own checks of targets that sign-off does not measure
 own-checks: sim-checks layout-checks check-insertion

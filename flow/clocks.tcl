@@ -118,3 +118,35 @@ proc repair_hold {margin parasitics {rounds 4}} {
   puts "clocks: $added delay cells ahead of scan inputs"
   set_dont_use $delay_cells
 }
+
+# {corner ps}: how much later the SDC's reference register for input delays is clocked than the register that
+# sign-off takes at that corner. at_mean_arrival picks the register nearest the mean at every loaded corner at
+# once; sign-off loads one corner a run and so picks the register nearest that corner's mean. An input path's
+# hold slack in sign-off is this session's less the offset (route-k: -2.2 ps at FF on a path that read as met).
+proc input_reference_offsets {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set reference ""
+  foreach key [array names ::clock_arrival::chosen $name,*] {
+    set reference $::clock_arrival::chosen($key)
+  }
+  if {$reference eq ""} {
+    error "input_reference_offsets: the SDC gave $name no reference register"
+  }
+  set ours [dict get [::clock_arrival::at_vertex [lindex [$reference vertices] 0] rise 1] $name]
+  set offsets {}
+  dict for {corner mean} $means {
+    set nearest ""
+    dict for {pin corners} $pins {
+      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $rising $name $corner]} {
+        continue
+      }
+      set time [dict get $rising $name $corner]
+      if {$nearest eq "" || abs($time - $mean) < abs($nearest - $mean)} {
+        set nearest $time
+      }
+    }
+    dict set offsets $corner [expr {([dict get $ours $corner] - $nearest) / 1e-12}]
+  }
+  return $offsets
+}

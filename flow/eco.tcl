@@ -32,9 +32,45 @@ report_worst_slack -min
 report_tns -max
 report_tns -min
 
+# Hold on input paths is judged against sign-off's reference register at each corner (input_reference_offsets).
+set inputs {}
+foreach port [all_inputs] {
+  if {![sta::is_clock_src [sta::get_port_pin $port]]} {
+    lappend inputs $port
+  }
+}
+set offsets [input_reference_offsets clk]
+dict for {corner offset} $offsets {
+  puts [format "eco: input reference at %s is %.1f ps after sign-off's" $corner $offset]
+}
+# {endpoints cells}: input paths under the offset at each corner, and the cells that drive along them. The path
+# ends of one search are gone after the next, so each corner's cells are taken at once.
+proc input_hold_paths {} {
+  global inputs offsets
+  set count 0
+  set cells {}
+  dict for {corner offset} $offsets {
+    if {$offset <= 0} {
+      continue
+    }
+    set ends [find_timing_paths -from $inputs -path_delay min -corner $corner -slack_max $offset \
+      -group_path_count 10000 -endpoint_path_count 1]
+    incr count [llength $ends]
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && $iterm ne "" && [$iterm isOutputSignal]} {
+          dict set cells [[$iterm getInst] getName] 1
+        }
+      }
+    }
+  }
+  return [list $count [dict keys $cells]]
+}
+
 # nothing to do on a database that meets timing, so a second run changes nothing
 allow_for_divider
-if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && [lindex [input_hold_paths] 0] == 0} {
   puts "eco: setup and hold met, database left as it is"
   close [open $build/eco/swaps.tsv w]
   exit
@@ -155,6 +191,65 @@ foreach line [split $text "\n"] {
   incr count [swap_to_slvt [$driver getInst]]
 }
 puts "eco: $count drivers of pins over their slew limit swapped to SLVT"
+
+# hold on input paths: the data cells of paths that sign-off's reference would fail are swapped to their RVT
+# twin, which is slower on the same footprint, or back from SLVT where the setup rounds swapped them. Swaps that
+# break setup are taken back and those cells kept.
+set origins {}
+for {set round 1} {$round <= 4} {incr round} {
+  lassign [input_hold_paths] count names
+  if {!$count} {
+    break
+  }
+  set slowed {}
+  set setup_before [expr {min(0.0, [sta::worst_slack_cmd max])}]
+  foreach name $names {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $kept $name] || ![regsub {_(L|SL)$} $master {_R} twin]} {
+      continue
+    }
+    set twin_master [$db findMaster $twin]
+    if {$twin_master ne "NULL" && [$inst swapMaster $twin_master]} {
+      dict set slowed $name $master
+      if {![dict exists $origins $name]} {
+        dict set origins $name [expr {[dict exists $swapped $name] ? [dict get $swapped $name] : $master}]
+      }
+    }
+  }
+  puts "eco: input hold round $round, $count endpoints, [dict size $slowed] cells swapped to RVT"
+  if {![dict size $slowed]} {
+    break
+  }
+  if {[sta::worst_slack_cmd max] < $setup_before} {
+    set names {}
+    foreach end [find_timing_paths -path_delay max -slack_max $setup_before -group_path_count 5000 -endpoint_path_count 1] {
+      foreach pin [[$end path] pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && $iterm ne ""} {
+          lappend names [[$iterm getInst] getName]
+        }
+      }
+    }
+    set count 0
+    foreach name [lsort -unique $names] {
+      if {[dict exists $slowed $name]} {
+        [$block findInst $name] swapMaster [$db findMaster [dict get $slowed $name]]
+        dict set kept $name 1
+        incr count
+      }
+    }
+    puts "eco: input hold round $round broke setup, $count of its swaps taken back"
+  }
+}
+dict for {name origin} $origins {
+  if {[[[$block findInst $name] getMaster] getName] eq $origin} {
+    dict unset swapped $name
+  } else {
+    dict set swapped $name $origin
+  }
+}
+puts "eco: [lindex [input_hold_paths] 0] input paths left under sign-off's reference"
 
 # Hold is not repaired here. Hold buffers need placing and routing, and the incremental detailed route of 375
 # such nets on this database began with over four million violations (route-j), so it was stopped.

@@ -16,7 +16,9 @@ report_tns
 
 # setup repair on global-route parasitics
 # Legalizing the first round's buffers cost about 120 ps in cts-g, so a second round repairs what that moved.
-repair_design -slew_margin 20 -cap_margin 20
+# The margins cover routed wires. With 20% in route-k, a fanout-85 net and a 121 um one still came out 5% over
+# the slew limit after routing, so at least 32% above their global-route estimate.
+repair_design -slew_margin 35 -cap_margin 35
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route/congestion_design.rpt
@@ -30,6 +32,13 @@ foreach round {1 2} {
   puts "route: setup repair round $round"
   report_worst_slack -max
 }
+
+# electrical repair again after the setup rounds, which resize and move drivers
+repair_design -slew_margin 35 -cap_margin 35
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/route/congestion_design_2.rpt
+estimate_parasitics -global_routing
 
 # hold on global-route parasitics, so that the routed database needs no hold buffers
 allow_for_divider

@@ -129,7 +129,7 @@ Verilog, KLayout and rumur (for `make model`).
 
 ## Use
 
-The CI test command is `make ci`.
+The CI test command is `make -j2 ci`, which runs the source checks beside the flow.
 
 | command | what it does |
 |---|---|
