@@ -20,13 +20,13 @@ report_tns
 # the slew limit after routing, so at least 32% above their global-route estimate.
 repair_design -slew_margin 35 -cap_margin 35
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $build/route/congestion_design.rpt
 estimate_parasitics -global_routing
 foreach round {1 2} {
   repair_timing -setup -repair_tns [expr {$round == 1 ? 100 : 0}]
   global_route -start_incremental
-  detailed_placement
+  legalize
   global_route -end_incremental -congestion_report_file $build/route/congestion_timing_$round.rpt
   estimate_parasitics -global_routing
   puts "route: setup repair round $round"
@@ -36,7 +36,7 @@ foreach round {1 2} {
 # electrical repair again after the setup rounds, which resize and move drivers
 repair_design -slew_margin 35 -cap_margin 35
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $build/route/congestion_design_2.rpt
 estimate_parasitics -global_routing
 
@@ -44,7 +44,7 @@ estimate_parasitics -global_routing
 allow_for_divider
 repair_hold 8 global_routing
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $build/route/congestion_hold.rpt
 check_placement -verbose
 

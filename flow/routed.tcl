@@ -15,6 +15,16 @@ proc route_details {report} {
   return $count
 }
 
+# legalization after repair
+# A repair buffer can land further from a free site than the default window of about 27 um reaches (DPL-0036
+# on wire23112 in route-l's first try, with 35% slew margin), so such a cell may then move up to 200 um.
+proc legalize {} {
+  if {[catch {detailed_placement} message]} {
+    puts "routed: $message, legalizing again with a wider window"
+    detailed_placement -max_displacement {200 200}
+  }
+}
+
 # extracted parasitics, read once for each corner
 proc extract_corners {spef} {
   define_process_corner -ext_model_index 0 X
