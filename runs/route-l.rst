@@ -1,0 +1,150 @@
+========================================================================
+route-l: clean-checkout build, slew margin at global route, input hold
+========================================================================
+
+route-l is the first build of the block from a clean checkout: a new clone of
+commit e0553a7 with an empty build folder, built by ``make signoff`` with the
+flow's pinned thread counts (8, and 14 for detailed routing). The RTL is the
+frozen d93d2ef. Against route-k, only the global-route stage and the ECO stage
+changed (runs/eco-input.rst for the ECO).
+
+Synthesis, the floorplan stages, placement and the tree gave route-k's figures
+exactly, tree reports included (latest register 397.2 ps and port skew 92.6 ps
+at the tree stage), so the flow repeats at its thread counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+   * - synthesis
+     - 4 min
+   * - floorplan, macros, taps, pins, scan, grid
+     - 4 min
+   * - global placement
+     - 26 min
+   * - stitching, repair, detailed placement
+     - 3 min
+   * - tree
+     - 20 min
+   * - global route and repair
+     - 44 min
+   * - detailed routing (14 threads, 10.9 CPU hours, 18.1 GB peak)
+     - 53 min
+   * - final database, GDS, ECO
+     - 10 min
+
+Global placement ran 18 routability iterations without reaching the placer's
+congestion target (``GPL-0089 Routability finished. Reverting to minimal
+observed routing congestion, could not reach target``) on a machine that was
+mostly idle, so the 28 minutes of route-k came from the placer, not from other
+work on the machine. This stage sets CI's time.
+
+First try: DPL-0036
+===================
+
+The global-route stage repairs slew and load with 35% of each limit in hand,
+where route-k kept 20%. It then found 822 slew and 6 capacitance violations
+(route-k: 477 and 2) and inserted 1,336 buffers in 730 nets (route-k: 784 in
+453). The detailed placer could not legalize one of them::
+
+    [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+    [INFO DPL-0035]  wire23112
+    [ERROR DPL-0036] Detailed placement failed.
+
+The stage stopped, and ``make signoff`` with it, 82 minutes into the build.
+The default window reaches about 27 um (500 sites and 100 rows). Commit
+e2d3e9c legalizes once more with a 200 um window when the default one fails
+(``legalize`` in flow/routed.tcl). ``make signoff`` was then started again in
+the same clone at e2d3e9c, and the content stamps rebuilt only the
+global-route stage and what follows. The retry moved that one buffer by
+32.5 um and nothing else::
+
+    routed: DPL-0036, legalizing again with a wider window
+    max displacement           32.5 u
+
+Global route
+============
+
+After the setup rounds the stage repairs slew and load again, since the rounds
+resize and move drivers: 34 slew violations, 52 buffers in 33 nets. Hold repair
+then left the same two endpoints under its 8 ps margin as in route-k.
+
+.. list-table::
+   :header-rows: 1
+
+   * - end of the global-route stage
+     - route-k
+     - route-l
+   * - setup WNS / TNS (ps)
+     - +0.06 / 0
+     - -4.06 / -16.4
+   * - hold WNS (ps)
+     - +4.92
+     - +4.92
+   * - latest register at SS (ps)
+     - 394.7
+     - 394.7
+   * - port skew at SS (ps)
+     - 82.5
+     - 83.3
+   * - clock-pin slew, estimate (ps)
+     - 91.8
+     - 105.7
+   * - overflow
+     - 0
+     - 0
+
+The higher clock-pin slew already shows at this stage, before any routing.
+
+Detailed routing and ECO
+========================
+
+Violations by iteration: 47,497, 11,214, 9,370, 518, 43, 6, 5, 5, 6 and 0.
+Design area 26,625 um2 at 51% of the core (route-k 26,519 um2).
+
+The ECO read the block's own extraction. Setup was -38.3 ps before it::
+
+    eco: setup round 1, 132 endpoints, 466 cells swapped to SLVT
+    eco: setup round 2, 19 endpoints, 35 cells swapped to SLVT
+    eco: hold pass 1, 1 endpoints, 2 swaps taken back
+    eco: input reference at slow is 12.6 ps after sign-off's
+    eco: input reference at fast is 6.9 ps after sign-off's
+    eco: input hold round 1, 23 endpoints, 27 cells swapped to RVT
+    eco: input hold round 1 broke setup, 2 of its swaps taken back
+    eco: input hold round 2, 7 endpoints, 0 cells swapped to RVT
+    eco: 7 input paths left under sign-off's reference
+    worst slack max 2.63
+    worst slack min 0.01
+    eco: 524 swaps written to build/lsu/eco/swaps.tsv
+
+That is 499 cells to SLVT (route-k 694) and 25 to RVT. The stage's own slew
+report on the extracted database lists no pin over its limit.
+
+Sign-off of timing and clocks
+=============================
+
+Before the views were done, ``signoff run signoff/lsu.toml --only
+slack,electrical,clocks -j 6`` (run route-l-quick, from a worktree at
+e2d3e9c whose build folder holds route-l's final database) judged the
+database:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 661 s
+           fail pending/slew/*: nothing fails under the pending row lsu:electrical:slew/*: remove the row
+   OPEN  slack        34 of 36 items passed, 662 s
+           fail hold/func/FF: -0.000169 ns (at least 0), iss_ld0_base[61] to pipe0.s1_base[61]$_SDFFCE_PP0P_/D; 1 of 23749 endpoints miss
+           fail hold/shift/FF: -0.000257 ns (at least 0), iss_ld0_base[61] to pipe0.s1_base[61]$_SDFFCE_PP0P_/D; 1 of 23729 endpoints miss
+   OPEN  clocks       8 of 13 items passed, 1783 s
+           fail port_skew/func/SS/clk: 0.062705 ns (at most 0.05555), l2_request.l2_req_id[1]$_DFFE_PP_/CLK at 0.3528, mean 0.2901; 181 of 1352 port registers over
+           fail slew/func/TT: 91.196 ps (at most 60), load_queue.entry_rob_tag[23][7]$_DFFE_PP_/CLK; 14 of 10882 pins over
+           fail port_skew/func/TT/clk: 0.061475 ns (at most 0.05555), ... 171 of 1352 port registers over
+           fail port_skew/func/FF/clk: 0.061447 ns (at most 0.05555), ... 171 of 1352 port registers over
+
+Data-pin slew is closed: no pin is over its slew, capacitance or fanout limit at
+any corner (route-k: 27 at SS, 42 at TT, 60 at FF). The hold miss at FF is
+0.2 ps on an input path whose cells the ECO found at RVT already, so it had
+nothing left to slow. Its delay cells would have to come from the hold repair
+before routing, which counts no offset of the reference register. The clock
+slew at TT rose from 76.9 to 91.2 ps.

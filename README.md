@@ -129,7 +129,10 @@ Verilog, KLayout and rumur (for `make model`).
 
 ## Use
 
-The CI test command is `make -j2 ci`, which runs the source checks beside the flow.
+The CI test command is `make -j2 ci`, which runs the source checks beside the flow. CI passed in 2,120 s at
+commit b30daff, when it still ran them one after the other. Most of that time is global placement, which
+took 26 minutes in route-l because the placer runs 18 routability iterations without reaching its congestion
+target, so CI stays well over its aim of 20 minutes until the placement's settings change.
 
 | command | what it does |
 |---|---|
@@ -139,7 +142,7 @@ The CI test command is `make -j2 ci`, which runs the source checks beside the fl
 | `make bench` | the twelve testbench runs in Verilator |
 | `make place` | synthesis and the flow through detailed placement, with the layout picture |
 | `make cts`, `make route`, `make final` | the clock tree, the global and detailed route, and the final database with its GDS and picture |
-| `make eco` | the ECO on the routed database: data-path cells on failing setup paths and drivers of pins over their slew limit swapped to SLVT (the clock network kept, swaps that break hold taken back), applied to the final database, whose GDS is streamed again |
+| `make eco` | the ECO on the routed database: data-path cells on failing setup paths and drivers of pins over their slew limit swapped to SLVT (the clock network kept, swaps that break hold taken back), and cells on input paths that miss hold against sign-off's reference register swapped to RVT, applied to the final database, whose GDS is streamed again |
 | `make views` | the hand-off views (GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF, SDC, power reports), checked against the block; `make views-update` copies the committed ones |
 | `make pictures`, `make images` | the floorplan, clock-tree and congestion pictures, and their copies in doc/images |
 | `make own-checks` | the project's own checks: `check-scan`, `four-state`, `check-idle`, `check-gds`, `check-straps`, `check-slvt`, `check-outline`, `check-insertion`; `make idle-ss` reports the idle ratio at SS too |
