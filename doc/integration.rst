@@ -11,8 +11,12 @@ specified in the interface document, and budgets and sizes in the specification.
 
 The block is not signed off. Every figure below names the run that made it, and
 the items still open are listed at the end. The figures come from the final
-database of run route-k, after its ECO, and from sign-off run signoff-d on that
-database. They are printed again from a later database by
+database of run route-l, after its ECO, and from sign-off runs on that
+database: route-l-quick (slack, clocks and electrical rules), views-l (power and
+IR drop) and the full run signoff-f, which gave the same figures. route-l is the
+flow of route-k with a larger slew margin at global route and a hold step in
+the ECO. Its pins, outline, supply pins, macros, scan chains and clock tree
+stage are those of route-k. The figures are printed again from a later database by
 ``make views VIEWS_RUN=<run>``, which writes ``lsu_power.rst`` and the
 comparison tables beside the views and the insertion figures to the comparison
 logs, and by ``scripts/check_lef.py --table`` for the pin table.
@@ -27,7 +31,7 @@ It has 1,606 signal pins and two supply pins, VDD and VSS.
 
 Signal pins are 24 nm wide and 84 nm deep, at the die edge. The table gives
 each group's span along its edge, measured from the south-west corner (run
-route-k).
+route-l, whose abstract is identical to route-k's).
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +194,7 @@ Supply pins
 -----------
 
 The supply pins are the ends of the power straps where they cross the 2.7 um
-die margin (run route-k). Each rail has 45 vertical M7 straps, 0.544 um wide,
+die margin (run route-l). Each rail has 45 vertical M7 straps, 0.544 um wide,
 which end in a pin shape on the north and on the south edge, and 20 horizontal
 M6 straps, 0.288 um wide, which end in a pin shape on the east and on the west
 edge. That gives 130 shapes a rail.
@@ -316,36 +320,37 @@ without derates. Macros and clock gates are left out of the counts.
      - 10,739
      - 225.0
      - 282.5
-     - 351.8
+     - 350.2
    * - ``clk_axi``
      - SS
      - 143
-     - 265.7
-     - 279.3
-     - 288.8
+     - 264.7
+     - 278.2
+     - 287.9
    * - ``clk``
      - FF
      - 10,739
-     - 151.7
+     - 151.6
      - 183.3
-     - 250.4
+     - 248.8
    * - ``clk_axi``
      - FF
      - 143
-     - 169.5
-     - 179.0
-     - 185.3
+     - 168.6
+     - 178.1
+     - 184.8
 
-The figures are those of ``make compare-views`` on route-k, with an ideal edge
+The figures are those of ``make compare-views`` on route-l, with an ideal edge
 at the pin. Balance the chip's tree against the mean. The specification allows
-350 ps to the core registers and 420 ps through the divider, and the core
-registers miss it. With the BUFx4 driver of the constraints on ``clk``, as
-``make check-insertion`` measures it, they are reached at 232.5 to 359.5 ps
-(mean 290.1 ps) at SS, so the latest is 9.5 ps over (route-k). The Liberty
-models carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path``
-arcs on ``clk``, 132.1 and 389.7 ps at SS and 88.8 and 274.7 ps at FF. These
-span every clock pin, the clock gates and both edges included, so they are
-wider than the register figures above.
+350 ps to the core registers and 420 ps through the divider, and the latest
+core register misses it by 0.2 ps even with the ideal edge. With the BUFx4
+driver of the constraints on ``clk``, as ``make check-insertion`` measures it,
+the core registers of route-l are reached at 232.5 to 357.9 ps (mean 290.1 ps)
+at SS, 7.9 ps over. The Liberty models of route-l carry the tree as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``, 132.5 and
+387.8 ps at SS and 89.1 and 272.7 ps at FF. These span every clock pin, the
+clock gates and both edges included, so they are wider than the register
+figures above.
 
 Divided clock
 -------------
@@ -391,7 +396,7 @@ clock-gating cell and disables the macros. ``scan_en`` must be held low in the
 functional mode. Each chain enters through a buffer at its ``scan_in`` pin. The
 chains were stitched after the clock tree, grouped by leaf clock net, so that
 most links join two flip-flops of one leaf buffer. Their lengths and output
-polarity on the final database of route-k are given below (``make check-scan``,
+polarity on the final database of route-l are given below (``make check-scan``,
 1,035 shifts through every chain).
 
 .. list-table::
@@ -476,13 +481,14 @@ Power
 The workload's busy window (2,219 to 4,942 ns of the testbench's
 ``+test=workload`` run) and the idle window after it (4,991 to 6,213 ns, 1,000
 cycles without operations) give the figures below. Sign-off computes the SS
-power from its own run of the workload on the final netlist. The other columns
-come from the dumps of ``make check-idle`` and OpenSTA on the same database and
-extracted parasitics. Units are the top-level instance-name prefixes. The cells
-that synthesis or the flow created at the top level, most of the combinational
-logic among them, are counted apart, and so are the clock buffers.
+power from its own run of the workload on the final netlist (run views-l). The
+other columns come from the dumps of ``make check-idle`` and OpenSTA on the
+same database and extracted parasitics. Units are the top-level instance-name
+prefixes. The cells that synthesis or the flow created at the top level, most
+of the combinational logic among them, are counted apart, and so are the clock
+buffers.
 
-.. list-table:: Power by unit, run route-k
+.. list-table:: Power by unit, run route-l, sign-off column from views-l
    :header-rows: 1
 
    * - group
@@ -501,24 +507,24 @@ logic among them, are counted apart, and so are the clock buffers.
      - 0.041
    * - ``cache_state``
      - 1,496
-     - 0.097
-     - 0.097
-     - 0.050
-     - 0.073
-     - 0.015
+     - 0.095
+     - 0.095
+     - 0.048
+     - 0.072
+     - 0.014
    * - ``clock_control``
      - 33
      - 0.067
      - 0.067
      - 0.013
-     - 0.081
+     - 0.082
      - 0.013
    * - ``data_array``
      - 139
-     - 0.218
-     - 0.218
-     - 0.025
-     - 0.244
+     - 0.225
+     - 0.225
+     - 0.027
+     - 0.247
      - 0.017
    * - ``divider``
      - 2
@@ -536,24 +542,24 @@ logic among them, are counted apart, and so are the clock buffers.
      - 0.007
    * - ``l2_request``
      - 176
-     - 0.009
      - 0.010
-     - 0.010
-     - 0.006
-     - 0.006
+     - 0.011
+     - 0.011
+     - 0.007
+     - 0.007
    * - ``l2_response``
      - 673
-     - 0.027
-     - 0.027
-     - 0.027
-     - 0.011
-     - 0.011
+     - 0.028
+     - 0.028
+     - 0.028
+     - 0.012
+     - 0.012
    * - ``load_queue``
      - 2,339
-     - 0.568
-     - 0.568
-     - 0.062
-     - 0.622
+     - 0.571
+     - 0.571
+     - 0.063
+     - 0.623
      - 0.007
    * - ``mdp_control``
      - 68
@@ -564,67 +570,67 @@ logic among them, are counted apart, and so are the clock buffers.
      - 0.000
    * - ``miss_unit``
      - 840
+     - 0.122
      - 0.123
-     - 0.124
-     - 0.030
+     - 0.029
      - 0.118
      - 0.004
    * - ``pipe0``
      - 726
-     - 0.984
-     - 0.984
-     - 0.019
-     - 1.189
+     - 0.988
+     - 0.988
+     - 0.020
+     - 1.193
      - 0.003
    * - ``pipe1``
      - 726
-     - 0.514
-     - 0.514
+     - 0.512
+     - 0.512
      - 0.020
-     - 0.609
+     - 0.606
      - 0.003
    * - ``rob_interface``
      - 54
-     - 0.068
-     - 0.068
+     - 0.069
+     - 0.069
      - 0.052
-     - 0.082
+     - 0.083
      - 0.062
    * - ``sta_pipe``
      - 421
-     - 0.321
-     - 0.321
-     - 0.019
+     - 0.320
+     - 0.320
+     - 0.018
      - 0.371
      - 0.004
    * - ``store_commit``
      - 668
      - 0.143
-     - 0.144
+     - 0.143
      - 0.019
      - 0.153
      - 0.002
    * - ``store_queue``
      - 1,986
-     - 0.453
-     - 0.453
+     - 0.451
+     - 0.451
      - 0.055
-     - 0.491
+     - 0.489
      - 0.006
    * - cells without a unit prefix
-     - 64,484
-     - 4.633
-     - 4.608
-     - 1.155
-     - 4.667
-     - 0.303
+     - 65,113
+     - 4.700
+     - 4.675
+     - 1.191
+     - 4.715
+     - 0.309
    * - clock buffers and their dummy loads
      - 2,692
-     - 6.775
-     - 6.774
-     - 2.236
+     - 6.773
+     - 6.773
+     - 2.238
      - 7.171
-     - 1.691
+     - 1.693
    * - ``macros``
      - 20
      - 51.157
@@ -641,33 +647,34 @@ logic among them, are counted apart, and so are the clock buffers.
      - not added
    * - standard cells
      - 
-     - 15.165
-     - 15.145
-     - 3.849
-     - 16.078
-     - 2.203
+     - 15.241
+     - 15.220
+     - 3.891
+     - 16.128
+     - 2.213
    * - total
      - 
-     - 113.722
-     - 66.158
-     - 54.852
-     - 67.090
-     - 53.206
+     - 113.798
+     - 66.233
+     - 54.894
+     - 67.141
+     - 53.216
 
-Idle over busy standard-cell power: SS 25.4%, TT 13.7% (run route-k).
+Idle over busy standard-cell power: SS 25.6%, TT 13.7% (run route-l).
 
 The idle ratio is judged at TT by ``make check-idle``, which gives 13.7% on
-route-k, within the specification's 15%. At SS, where leakage at 100 C
+route-l, within the specification's 15%. At SS, where leakage at 100 C
 dominates the idle window, the same windows give a higher ratio.
 
 The macros have typical-only Liberty views. Sign-off adds the specification's
 2.5 mW for each fakeram_256x64 and fakeram7_64x256 and 1.2 mW for each
-fakeram7_256x32 to their Liberty power, so the macro rows are estimates.
+fakeram7_256x32 to their Liberty power, so the macro rows are estimates. The
+totals and the IR drop below include the macros, so they are estimates too.
 
 Current and IR drop
 -------------------
 
-.. list-table:: Current at the supply pins, SS workload, run route-k
+.. list-table:: Current at the supply pins, SS workload, run views-l on route-l
    :header-rows: 1
 
    * - rail
@@ -691,7 +698,7 @@ Current and IR drop
    * - VDD
      - north
      - 45
-     - 100.4
+     - 100.5
      - 4.57
      - 1.03
    * - VDD
@@ -717,15 +724,15 @@ Current and IR drop
      - 45
      - 99.9
      - 3.93
-     - 1.04
+     - 1.05
    * - VSS
      - south
      - 45
-     - 80.6
+     - 80.7
      - 2.97
      - 1.01
 
-.. list-table:: Static IR drop, SS workload, run route-k
+.. list-table:: Static IR drop, SS workload, run views-l on route-l
    :header-rows: 1
 
    * - rail
@@ -811,26 +818,27 @@ clock-to-output table against its load. These limits apply:
   figure of such a path is an estimate.
 * The models leave out the 5% derates of the block's own timing, and a chip's
   cell derates do not reach their scalar setup and hold constraints. With the
-  derates the block's port figures move by up to 33.3 ps (setup), 30.6 ps
-  (hold) and 38.2 ps (clock to output) at SS, and by up to 20.5, 19.9 and
-  23.6 ps at FF.
+  derates the block's port figures move by up to 33.4 ps (setup), 31.6 ps
+  (hold) and 36.6 ps (clock to output) at SS, and by up to 20.9, 20.1 and
+  23.9 ps at FF (route-l).
 * Setup and hold are scalars, figured with an ideal input edge. With the
   specification's BUFx4 driver on every input, the clock's among them, the
   block's own setup and hold figures at SS differed from the model's by up to
   22.5 ps (``dtlb_rsp2_ppn[1]``) and 21.4 ps (``axil_wvalid``) on route-j (run
   views-a), most on ports that fan out to many registers. This comparison was
-  not repeated on route-k.
+  not repeated on route-k or route-l.
 * Each output has one clock-to-output figure, the latest. The earliest arrival
-  is up to 30.0 ps earlier at FF (``scan_out[11]``) and 45.4 ps at SS
-  (``scan_out[5]``), which a receiver's hold check must allow for.
+  is up to 30.5 ps earlier at FF (``scan_out[11]``) and 59.9 ps at SS
+  (``dtlb_req1_vpn[16]``) on route-l, which a receiver's hold check must allow
+  for.
 
 ``scripts/compare_views.tcl`` (``make compare-views``) compares each model with
 the block's own timing at every port: the setup and hold of each input and the
 clock-to-output of each output, at the SS and FF corners, with the block
 constrained as the model was written. It fails when a figure lies more than
-2 ps from the block's. On route-k the largest differences were these:
+2 ps from the block's. On route-l the largest differences were these:
 
-.. list-table:: Model less block, largest difference (ps), run route-k
+.. list-table:: Model less block, largest difference (ps), run route-l
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -843,12 +851,12 @@ constrained as the model was written. It fails when a figure lies more than
      - 0.00
      - 0.00
      - -0.32 (``axil_wready``)
-     - +45.36 (``scan_out[5]``)
+     - +59.94 (``dtlb_req1_vpn[16]``)
    * - FF
      - 0.00
      - 0.00
-     - -0.09 (``dtlb_req2_vpn[14]``)
-     - +30.00 (``scan_out[11]``)
+     - -0.09 (``dtlb_req1_vpn[40]``)
+     - +30.49 (``scan_out[11]``)
 
 The script writes every port's figures to ``compare/ss.tsv`` and
 ``compare/ff.tsv`` beside the views.
@@ -856,9 +864,14 @@ The script writes every port's figures to ``compare/ss.tsv`` and
 Open items
 ==========
 
-The block is not signed off. Sign-off run signoff-d on route-k met setup at
-every corner and passed routing, DRC and LVS. These items fail, each with its
-figure.
+The block is not signed off. On route-l, sign-off runs route-l-quick and
+signoff-f (the full run) met setup at every corner and found no data pin over
+its slew or capacitance limit, which closes the data-pin slew that route-k left
+open (27 pins over 320 ps at SS in signoff-d). signoff-f also passed routing,
+DRC and LVS. Its rebuilt, faults and electrical checks failed because its
+checkout still held route-k's committed models and pending list. The models
+committed since are route-l's and equal the built ones. These items fail on the
+block, each with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -868,23 +881,21 @@ figure.
      - figure
      - run
    * - hold at every corner, 8 ps uncertainty
-     - one input path misses by 2.2 ps at FF in both modes
-       (``dtlb_rsp0_ppn[19]`` to ``pipe0.s4_ppn[19]``)
-     - signoff-d
-   * - slew, 320 ps
-     - 27 data pins over the limit at SS, worst 337 ps (42 at TT, 60 at FF)
-     - signoff-d
+     - one input path misses by 0.2 ps at FF in the functional mode and by
+       0.3 ps in the shift mode (``iss_ld0_base[61]`` to
+       ``pipe0.s1_base[61]``)
+     - route-l-quick, signoff-f
    * - skew at port registers, 55.6 ps
-     - ``l2_request.l2_req_id[1]`` 60.0 ps after the mean at SS, 58.9 ps at TT
-       and 59.1 ps at FF (172 of 1,352 port registers over at SS)
-     - signoff-d
+     - ``l2_request.l2_req_id[1]`` 62.7 ps after the mean at SS, 61.5 ps at TT
+       and 61.4 ps at FF (181 of 1,352 port registers over at SS)
+     - route-l-quick, signoff-f
    * - clock slew, 60 ps
-     - 10 clock pins at up to 76.9 ps at TT
-     - signoff-d
+     - 14 clock pins at up to 91.2 ps at TT
+     - route-l-quick, signoff-f
    * - static IR drop, 3% per rail
      - 12.6% on VDD, 12.5% on VSS, fed at the M7 pins alone
-     - signoff-d
+     - views-l, signoff-f
    * - insertion delay, 350 ps to core registers
-     - 359.5 ps to the latest core register at SS, with the BUFx4 driver on
+     - 357.9 ps to the latest core register at SS, with the BUFx4 driver on
        ``clk``
-     - route-k, ``make check-insertion``
+     - route-l, ``make check-insertion``

@@ -164,6 +164,33 @@ table.
      - 0
      - 0
      - 26,519
+   * - route-l
+     - d93d2ef
+     - global route, 35% slew margin, repaired
+     - -4.06
+     - -16.4
+     - +4.92
+     - 0
+     - not run
+     - not reported
+   * - route-l
+     - d93d2ef
+     - detailed route, final (extracted)
+     - -38.27
+     - -2,199
+     - +2.76
+     - 0
+     - 0
+     - 26,625
+   * - route-l
+     - d93d2ef
+     - ECO (SLVT and input RVT swaps, extracted)
+     - +2.63
+     - 0
+     - +0.01
+     - 0
+     - 0
+     - 26,625
 
 Sign-off checks that decided something are recorded too: mutants-baseline (the
 mutant check's baseline failing on the flattened RTL, and its fix). grid-a
@@ -174,4 +201,7 @@ records the run with gaps between stacked macros, chains stitched by clock
 branch and hold repaired before routing, with four forms of the tree. grid-b
 records the power at SS by unit and the attempts on the static drop, views-a
 the hand-off views and their comparison with the block, and make-stamps the
-stage rules that follow their inputs' content.
+stage rules that follow their inputs' content. eco-input records the ECO's
+hold step for input paths, tried on route-k's database, tree-e a fifth form of
+the tree judged at the tree stage, and route-l the clean-checkout build of
+release 1.0 with its sign-off runs.

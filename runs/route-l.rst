@@ -148,3 +148,126 @@ any corner (route-k: 27 at SS, 42 at TT, 60 at FF). The hold miss at FF is
 nothing left to slow. Its delay cells would have to come from the hold repair
 before routing, which counts no offset of the reference register. The clock
 slew at TT rose from 76.9 to 91.2 ps.
+
+Full sign-off
+=============
+
+Two full runs judged route-l's final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - time
+     - verdict
+   * - signoff-f, the sign-off step of ``make signoff``
+     - e2d3e9c
+     - 47 min
+     - ``SIGNOFF FAIL``: 25 pass; electrical, rebuilt and faults fail; ir, slack and clocks open
+   * - release-y, ``--release -j 6``
+     - 8b99a65
+     - 58 min
+     - ``SIGNOFF FAIL``: 28 pass; ir, slack and clocks fail under the release bars
+
+signoff-f failed on what the clean checkout still held from route-k: the
+committed SS and FF models, which route-l's timing changes (``fail
+views/lsu_ss.lib: 3181 entries differ``), the model fault's clean run, which
+compares those models with route-l's block and so fails too, and the pending
+row for data-pin slew, under which nothing fails any more. Commit 8b99a65
+takes the models from route-l (LEF and SDC were unchanged) and brings the
+pending list up to date, and release-y then passes rebuilt, faults and
+electrical.
+
+.. code-block:: text
+
+   FAIL  rebuilt      3 of 5 items passed, 1 s
+   ERROR faults       8 of 9 items passed, 329 s
+           error model_clock_to_output: the command fails without the fault: make[1]: *** [mk/views.mk:53: compare-views] Error 1
+   FAIL  electrical   13 of 14 items passed, 1146 s
+           fail pending/slew/*: nothing fails under the pending row lsu:electrical:slew/*: remove the row
+   SIGNOFF FAIL lsu (not signed off): 25 passed; failed: electrical, rebuilt, faults; open: ir, slack, clocks; not applicable: frozen, antenna, levels
+
+release-y, with the release bars, where an open item fails:
+
+.. code-block:: text
+
+   FAIL  slack        34 of 36 items passed, 1204 s
+   FAIL  clocks       8 of 13 items passed, 2602 s
+   FAIL  ir           0 of 2 items passed, 2788 s
+           fail drop/VDD: 12.62 % (at most 3), 79.5 mV at data_array.half_column[1].way_macro[1].bank.macro (177.689, 85.968)
+           fail drop/VSS: 12.479 % (at most 3), 78.6 mV at data_array.half_column[1].way_macro[1].bank.macro (177.689, 85.584)
+   PASS  routing      7 of 7 items passed, 2831 s
+   PASS  faults       9 of 9 items passed, 625 s
+   SIGNOFF FAIL lsu (not signed off): 28 passed; failed: ir, slack, clocks; not applicable: frozen, antenna, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - route-k (signoff-e)
+     - route-l (release-y)
+   * - setup at SS / TT / FF (ps)
+     - +0.0 / +68.5 / +91.7
+     - +2.6 / +69.2 / +92.2
+   * - hold at SS / TT / FF (ps)
+     - +1.5 / +0.2 / -2.2
+     - +1.4 / +2.3 / -0.2
+   * - data pins over their slew limit, SS / TT / FF
+     - 27 / 42 / 60
+     - 0 / 0 / 0
+   * - port skew at SS / TT / FF (ps)
+     - 60.0 / 58.9 / 59.1
+     - 62.7 / 61.5 / 61.4
+   * - clock-pin slew at TT (ps), pins over
+     - 76.9, 10
+     - 91.2, 14
+   * - static drop VDD / VSS
+     - 12.6% / 12.5%
+     - 12.6% / 12.5%
+   * - power at SS with the macros (mW)
+     - 113.7
+     - 113.8
+   * - wire length (um)
+     - 1,104,380
+     - 1,105,300
+
+The views step of ``make signoff`` also ran sign-off's power and ir checks on
+its own (run views-l): 113.8 mW at SS on the workload, and the same drop.
+
+Own checks
+==========
+
+``make signoff`` ran the project's own checks after sign-off. Every one passes
+but the insertion delay:
+
+.. code-block:: text
+
+   FOUR-STATE PASS
+   SCAN PASS 1035 shifts, every chain output and every flop as expected
+   check-idle: idle over busy 13.7%, limit 15%
+   check_gds_layers: pass, no shape on M8 (80), M9 (90), V7 (75), V8 (85) among 1131774 shapes of build/lsu/final/lsu.gds
+   check_straps: pass, M6 straps take 278 of 3262 tracks over the core (8.5%, limit 15%)
+   check_straps: pass, M7 straps take 923 of 3931 tracks over the core (23.5%, limit 25%)
+   check_slvt: pass, 10332 of 78612 cells are SLVT (13.1%, limit 32%)
+   check_outline: pass, outline 256.932 x 214.110 um, 1.2000:1 (1.2:1 within 1%)
+   check_outline: pass, utilization 48.42% of the core (48% within one point)
+   insertion clk default: 10739 registers, min 232.5 mean 290.1 max 357.9 ps, skew 125.3 ps, slew 96.3 ps
+   check_insertion: FAIL, clk reaches a register at 357.9 ps, over 350.0 ps
+
+``make signoff`` therefore ended with an error (exit 2), as it must while a
+check fails. Its second invocation, from the global-route stage to the last
+own check, took 3 hours 58 minutes.
+
+What the next run needs
+=======================
+
+- The tree of tree-e, which removes the cause of the port skew at the tree
+  stage, routed and signed off; the far-sink slew and the four cache sets'
+  far registers after it.
+- The input paths' reference offset counted by the hold repair before routing,
+  so that the ECO is not left with RVT cells and nothing to slow.
+- The clock-pin slew: it rose from 91.8 to 105.7 ps already at global route,
+  before routing, where the only change was the electrical repair of data
+  nets, and the cause is not yet found.
+- Global placement's routability iterations, which set CI's time.

@@ -10,15 +10,16 @@ metals (M1 to M7) at 900 MHz.
 <img src="doc/images/floorplan.png" width="420" alt="floorplan of run route-k">
 
 The picture is the placed database of run route-k (macros, standard cells, and the M6 and M7 supply straps),
-drawn by flow/picture.tcl and copied by `make images`. The data macros stand in four columns in the east, each
-half's pair facing a 20 um channel, the tag copies at the north edge of the west region and the predictor
-copies near the west edge. doc/images/clock.png shows the clock tree of route-k and congestion.png the global
-router's map.
+drawn by flow/picture.tcl and copied by `make images`. Run route-l, the release build, repeats route-k's
+placement and tree exactly. The data macros stand in four columns in the east, each half's pair facing a
+20 um channel, the tag copies at the north edge of the west region and the predictor copies near the west
+edge. doc/images/clock.png shows the clock tree and congestion.png the global router's map.
 
-**The block is not signed off.** The last full sign-off run, signoff-e on route-k's final database at commit
-4f40a95, ends SIGNOFF OPEN: 26 checks pass, and the static IR drop, the clock tree's port skew and clock slew,
-data-pin slew and one hold path stay open, each a row of signoff/pending. The insertion delay fails the
-project's own check.
+**The block is not signed off.** Release 1.0 is built by run route-l, `make signoff` from a clean checkout
+(runs/route-l.rst). Sign-off with the release bars on its database (run release-y at commit 8b99a65) passes
+28 checks and fails three, each a row of signoff/pending: the static IR drop, the clock tree's port skew and
+clock-pin slew, and one input path 0.2 ps short of hold at FF. The insertion delay fails the project's own
+check. The release section below says what the release contains.
 
 The folder doc/ holds the specification, the interface (every port and register), the integration notes,
 the design review and the model-checking record. The folder runs/ holds the table of flow runs and a
@@ -26,36 +27,35 @@ record of each run that decided something, and views/ the committed hand-off vie
 
 ## Targets and results
 
-The routed figures come from run route-k: the frozen RTL of commit d93d2ef, with stacked data macros 0.576 um
-apart, scan chains stitched again by clock branch after the tree, hold repaired before routing, a clock-first
-global route, detailed routing and the ECO stage, built by the flow of commits dbd2b81 to d524c98
-(runs/route-k.rst). Sign-off's figures come from its full runs signoff-d and signoff-e on that
-database, which gave the same figures (runs/signoff-runs.rst). The macros have a typical-only timing model, so paths through them are estimates in
-every timing figure.
+The routed figures come from run route-l: the frozen RTL of commit d93d2ef, built from a clean checkout by
+`make signoff` with the flow of commit e2d3e9c (runs/route-l.rst). Sign-off's figures come from its runs
+release-y and signoff-f on that database (runs/route-l.rst), the project's own checks from the same
+`make signoff`. The macros have a typical-only timing model, so paths through them are estimates in every
+timing figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, no negative slack | met at every corner: +0.0 ps at SS, +68.5 ps at TT, +91.7 ps at FF in `func` (+4.3 ps at SS in route-j) | signoff-e |
-| hold at SS, TT and FF, 8 ps uncertainty | no negative slack | fails by 2.2 ps at FF on one input path (`dtlb_rsp0_ppn[19]` to `pipe0.s4_ppn[19]`) in both modes; +1.5 ps at SS and +0.2 ps at TT (route-j: -38.0 ps at 217 scan inputs) | signoff-e |
-| insertion delay, core / through the divider | 350 / 420 ps | latest core register 359.5 ps (min 232.5, mean 290.1), divided clock latest 296.4 ps, at SS with extracted parasitics: fails by 9.5 ps | route-k, `make check-insertion` |
-| skew at port registers | 5% of the period (55.6 ps) | fails: up to 60.0 ps from the mean at SS (`l2_request.l2_req_id[1]`, 172 of 1,352 port registers over), 58.9 ps at TT, 59.1 ps at FF | signoff-e |
-| clock-pin slew at TT | 60 ps | fails: 10 of 10,882 clock pins over, worst 76.9 ps | signoff-e |
-| data-pin slew, load and fanout | Liberty's limits (320 ps) | fails: 27 pins over at SS (worst 337 ps), 42 at TT, 60 at FF; every port buffered | signoff-e |
-| routing | no violation | no violation: the router ends with none and sign-off's routing check finds none (route-j had 12 where data macros abutted); no overflow at global route | route-k, signoff-e |
-| GDS, DRC and LVS | clean | sign-off's drc and lvs pass (fakeram macros as black boxes) | signoff-e |
-| dual-load throughput | at least 2,000 loads per 1,000 cycles | 2,000 | bench `+test=workload`, signoff-e |
-| load plus store commit throughput | at least 2,000 per 1,000 cycles | 2,000 | bench `+test=workload`, signoff-e |
-| isolated narrow stores (a limit of the unmasked macros) | reported | 500 per 1,000 cycles | bench `+test=workload` |
-| coverage | 90% of lines and branches | 99.7% / 99.4% | rtl-freeze, signoff-e |
-| idle standard-cell power over 1,000 idle cycles, judged at TT | at most 15% of the workload's | 13.7% (2.15 of 15.71 mW, extracted parasitics); 25.6% at SS, where leakage dominates | route-k, `make check-idle`, `make idle-ss` |
-| SLVT share of instances | at most 32% | 13.1% (10,230 of 77,983) | route-k, `make check-slvt` |
-| static IR drop per rail | 3% | fails: 12.6% on VDD, 12.5% on VSS (79.5 mV beside a data macro at mid-height), with sign-off feeding the M7 pins only | signoff-e |
-| M6 / M7 strap track share | at most 15% / 25% | 8.5% / 23.5% | route-k, `make check-straps` |
-| outline and starting utilization | 1.2:1 at 48%, die at most 55,600 um2 | 1.2000:1, 48.42%, 256.932 x 214.110 um (55,012 um2) | route-k, `make check-outline`, signoff-e |
-| scan | 12 chains | 12 chains of 906 or 907 flip-flops, each behind a buffer at both ports; 1,035 shifts through every chain pass on the final netlist | route-k, `make check-scan` |
-| hand-off views | built and held to the committed ones | LEF, SS and FF Liberty and both SDC files match (sign-off's rebuilt); each model within 2.0 ps of the block at its ports (largest -0.32 ps) | route-k, signoff-d, `make compare-views` |
-| size | reported (the requirements' 50,000 cells was an estimate) | 71,268 cells from synthesis at `SQ_DEPTH` 16; 77,983 instances in the final database | route-k |
-| no shape on M8, M9, V7, V8 | none | none among 1,128,967 shapes of the final GDS | route-k, `make check-gds` |
+| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, no negative slack | met at every corner: +2.6 ps at SS, +69.2 ps at TT, +92.2 ps at FF in `func` | release-y |
+| hold at SS, TT and FF, 8 ps uncertainty | no negative slack | fails by 0.2 ps at FF on one input path (`iss_ld0_base[61]` to `pipe0.s1_base[61]`), 0.3 ps in `shift`; +1.4 ps at SS and +2.3 ps at TT (route-k: -2.2 ps at FF) | release-y |
+| insertion delay, core / through the divider | 350 / 420 ps | fails: latest core register 357.9 ps (min 232.5, mean 290.1), divided clock latest 295.5 ps, at SS with extracted parasitics, 7.9 ps over (route-k: 359.5) | route-l, `make check-insertion` |
+| skew at port registers | 5% of the period (55.6 ps) | fails: up to 62.7 ps from the mean at SS (`l2_request.l2_req_id[1]`, 181 of 1,352 port registers over), 61.5 ps at TT, 61.4 ps at FF (route-k: 60.0 at SS) | release-y |
+| clock-pin slew at TT | 60 ps | fails: 14 of 10,882 clock pins over, worst 91.2 ps (route-k: 10 at 76.9 ps) | release-y |
+| data-pin slew, load and fanout | Liberty's limits (320 ps) | met at every corner, every port buffered (route-k: 27 pins over at SS, 42 at TT, 60 at FF) | release-y |
+| routing | no violation | no violation: the router ends with none and sign-off's routing check finds none; no overflow at global route | route-l, release-y |
+| GDS, DRC and LVS | clean | sign-off's drc and lvs pass (fakeram macros as black boxes) | release-y |
+| dual-load throughput | at least 2,000 loads per 1,000 cycles | 2,000 | bench `+test=workload`, release-y |
+| load plus store commit throughput | at least 2,000 per 1,000 cycles | 2,000 | bench `+test=workload`, release-y |
+| isolated narrow stores (a limit of the unmasked macros) | reported | 500 per 1,000 cycles | bench `+test=workload`, release-y |
+| coverage | 90% of lines and branches | 99.7% / 99.4% | release-y |
+| idle standard-cell power over 1,000 idle cycles, judged at TT | at most 15% of the workload's | 13.7% (2.15 of 15.76 mW, extracted parasitics) | route-l, `make check-idle` |
+| SLVT share of instances | at most 32% | 13.1% (10,332 of 78,612) | route-l, `make check-slvt` |
+| static IR drop per rail | 3% | fails: 12.6% on VDD, 12.5% on VSS (79.5 mV beside a data macro at mid-height), with sign-off feeding the M7 pins only | release-y |
+| M6 / M7 strap track share | at most 15% / 25% | 8.5% / 23.5% | route-l, `make check-straps` |
+| outline and starting utilization | 1.2:1 at 48%, die at most 55,600 um2 | 1.2000:1, 48.42%, 256.932 x 214.110 um (55,012 um2) | route-l, `make check-outline`, release-y |
+| scan | 12 chains | 12 chains of 906 or 907 flip-flops, each behind a buffer at both ports; 1,035 shifts through every chain pass on the final netlist | route-l, `make check-scan` |
+| hand-off views | built and held to the committed ones | LEF, SS and FF Liberty and both SDC files match (sign-off's rebuilt at commit 8b99a65); each model within 2.0 ps of the block at its ports | release-y, route-l `make compare-views` |
+| size | reported (the requirements' 50,000 cells was an estimate) | 71,248 cells from synthesis at `SQ_DEPTH` 16 as sign-off counts them; 78,612 instances in the final database | route-l, release-y |
+| no shape on M8, M9, V7, V8 | none | none among 1,131,774 shapes of the final GDS | route-l, `make check-gds` |
 
 ## Pictures
 
@@ -79,23 +79,23 @@ Closed:
   the idle ratio is judged, and the size as measured.
 - Murphi models of the L2 link and of the load/store pipeline, run by `make model` (outside CI).
 - Full-size RTL and its self-checking testbench: twelve runs pass at `SQ_DEPTH` 16, 24 and 32, and sign-off's
-  lock, design, bench, mutant and coverage checks pass (`make check`, coverage 99.7% of lines and 99.4% of
-  branches).
+  lock, design, bench, mutant and coverage checks pass (coverage 99.7% of lines and 99.4% of branches).
 - Size is reported, not a target: the requirements' 50,000 cells was an estimate, and at `SQ_DEPTH` 16 the
-  frozen RTL synthesizes to 71,268 standard cells with nothing padded or cut.
-- The full flow to a routed GDS on the seven-metal stack from committed files (route-k), with stage rules that
-  follow their inputs' content (runs/make-stamps.rst).
-- Routing: no violation. The stacked data macros stand 0.576 um apart, and the 12 M4 spacing violations of
-  route-j are gone.
-- Setup at every corner in both modes, with the ECO stage swapping 694 data-path cells to SLVT and leaving the
+  frozen RTL synthesizes to about 71,000 standard cells with nothing padded or cut.
+- The full flow to a routed GDS on the seven-metal stack from a clean checkout (route-l), with stage rules
+  that follow their inputs' content (runs/make-stamps.rst). It repeats exactly at its pinned thread counts.
+- Routing: no violation. The stacked data macros stand 0.576 um apart.
+- Setup at every corner in both modes, with the ECO stage swapping 499 data-path cells to SLVT and leaving the
   clock network alone.
+- Data-pin slew, load and fanout at every corner: repair at global route keeps 35% of each limit in hand and
+  runs again after the setup rounds (route-k: 27 pins over at SS).
 - Hold at scan inputs: the chains are stitched again by clock branch after the tree, and hold is repaired with
-  the kit's delay cells before routing; no scan input misses hold (route-j: 217 at FF).
+  the kit's delay cells before routing.
 - Every port is buffered, `scan_in[0]` included.
-- Idle power: 13.7% of the workload's standard-cell power at TT (limit 15%; route-j 15.4%).
+- Idle power: 13.7% of the workload's standard-cell power at TT (limit 15%).
 - The hand-off views (`make views`): GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF and SDC, with the
   committed LEF, models and SDC held to the rebuilt ones by sign-off, each model within 2.0 ps of the block at
-  its ports, and power and drop reports by unit and edge (runs/views-a.rst).
+  its ports, and power and drop reports by unit and edge.
 - Own checks, each seen to fail on a damaged input: scan shift, four-state resets, idle power, GDS layers,
   strap shares, SLVT share, outline, the floorplan (the stacking gap among its rules), the LEF abstract and the
   models against the block.
@@ -108,18 +108,44 @@ Open (each failure of sign-off is a row of signoff/pending):
   (runs/grid-b.rst). At the measured current, 3% fed from the M7 ends would need more strap pairs than M7 has
   tracks, so the requirements conflict here. The macros' power counts their Liberty power and the
   specification's 2.5 mW each together, about twice the plan.
-- The clock tree: the latest core register at 359.5 ps against 350, port registers of the L2 request path up to
-  60.0 ps from the mean against 55.6, and 10 clock pins at up to 76.9 ps of slew at TT against 60. The clock
-  enters on the west edge and reaches the east edge's registers through ten stages. Four forms of the tree
-  were built in route-k (runs/route-k.rst), and none shortened that path.
-- Data-pin slew: 27 pins over 320 ps at SS (worst 337 ps), 42 at TT and 60 at FF, after repair at global route
-  with a 20% margin (route-j: 112 at SS).
-- Hold: one input path misses by 2.2 ps at FF, where the flow and sign-off take input delays from different
-  reference registers.
+- The clock tree: the latest core register at 357.9 ps against 350, port registers of the L2 request path up to 62.7 ps from the mean against
+  55.6, and 14 clock pins at up to 91.2 ps of slew at TT against 60. The L2 request registers' gate hangs on
+  the north-east region's tree, ten stages from the west-edge clock entry. Four forms of the tree were built
+  in route-k (runs/route-k.rst). A fifth, with a branch of its own for the L2 link's gates, brought every
+  functional port register within 38.6 ps at the tree stage (runs/tree-e.rst); it stands on branch tree-e
+  and has not been routed.
+- Hold: one input path misses by 0.2 ps at FF. The ECO now slows input paths against sign-off's reference
+  register (runs/eco-input.rst), but this path's cells are RVT already, and the hold repair before routing
+  does not yet count the reference register's offset.
 - An M1/M2 VSS rail in the top row under the tag copies is fed only along the rails, since the M5 stripes stop
   short of it (found in grid-b); the grid needs a fix there.
-- No clean-checkout `make signoff` has been recorded yet, and release 1.0 is not made.
+- CI takes over 30 minutes against its aim of 20, most of it in global placement (see Use).
 - Flat timing across a hierarchy does not apply: the block is one level.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. It holds the frozen RTL (d93d2ef), the testbench and
+reference model, the constraints of both modes, the flow and its own checks, the committed views of route-l
+(LEF abstract, Liberty at SS and FF, SDC of both modes), the documents and the run records. `make signoff`
+rebuilds from these files the database, GDS, netlists, SPEF and power reports, and judges them.
+
+The database is route-l's. A clean clone of commit e0553a7 with an empty build folder ran `make signoff`,
+which stopped at the global-route stage (DPL-0036 on one repair buffer). Commit e2d3e9c retried that
+legalization with a wider window, and `make signoff` went on in the same clone, whose content stamps rebuilt
+the global-route stage and everything after it. From e2d3e9c to the release commit only the committed views,
+the pending list, the documents, the run records and the power report's run label changed, none of them an
+input of a flow stage.
+
+| run | commit | verdict |
+|---|---|---|
+| signoff-f, the sign-off step of `make signoff` | e2d3e9c | SIGNOFF FAIL: 25 checks pass; rebuilt and faults fail on the models still committed from route-k, electrical on a pending row with nothing left under it; ir, slack and clocks open |
+| release-y, `signoff run signoff/lsu.toml --release` | 8b99a65 | SIGNOFF FAIL: 28 checks pass; ir, slack and clocks fail, each on a row of signoff/pending; frozen, antenna and levels have nothing to judge |
+
+Nothing is signed off, since only SIGNOFF PASS would be. What passes and what stays open, with each figure,
+is in the table of targets above and under Status. The static IR drop is held by the requirements' own
+figures (3% fed from the M7 ends needs more strap pairs than M7 has tracks); the port skew, the clock slew,
+the insertion delay and the 0.2 ps hold miss need another full run, with the tree of branch tree-e and the
+input offset counted by the hold repair before routing.
 
 ## Tools
 
