@@ -152,7 +152,7 @@ slew at TT rose from 76.9 to 91.2 ps.
 Full sign-off
 =============
 
-Two full runs judged route-l's final database.
+Three full runs judged route-l's final database.
 
 .. list-table::
    :header-rows: 1
@@ -169,6 +169,10 @@ Two full runs judged route-l's final database.
      - 8b99a65
      - 58 min
      - ``SIGNOFF FAIL``: 28 pass; ir, slack and clocks fail under the release bars
+   * - signoff-g, ``--record -j 6``
+     - 8b99a65
+     - 52 min
+     - ``SIGNOFF OPEN``: 27 pass; ir, slack and clocks open, each failing item on the pending list; record wrote runs/signoff.csv
 
 signoff-f failed on what the clean checkout still held from route-k: the
 committed SS and FF models, which route-l's timing changes (``fail
@@ -187,6 +191,11 @@ electrical.
    FAIL  electrical   13 of 14 items passed, 1146 s
            fail pending/slew/*: nothing fails under the pending row lsu:electrical:slew/*: remove the row
    SIGNOFF FAIL lsu (not signed off): 25 passed; failed: electrical, rebuilt, faults; open: ir, slack, clocks; not applicable: frozen, antenna, levels
+
+signoff-g, the same run without the release bars and with ``--record``, ran
+beside release-y's end::
+
+    SIGNOFF OPEN lsu (not signed off): 27 passed; open: ir, slack, clocks; not applicable: frozen, antenna, levels, record
 
 release-y, with the release bars, where an open item fails:
 

@@ -29,7 +29,7 @@ record of each run that decided something, and views/ the committed hand-off vie
 
 The routed figures come from run route-l: the frozen RTL of commit d93d2ef, built from a clean checkout by
 `make signoff` with the flow of commit e2d3e9c (runs/route-l.rst). Sign-off's figures come from its runs
-release-y and signoff-f on that database (runs/route-l.rst), the project's own checks from the same
+release-y, signoff-g and signoff-f on that database (runs/route-l.rst), the project's own checks from the same
 `make signoff`. The macros have a typical-only timing model, so paths through them are estimates in every
 timing figure.
 
@@ -139,6 +139,7 @@ input of a flow stage.
 | run | commit | verdict |
 |---|---|---|
 | signoff-f, the sign-off step of `make signoff` | e2d3e9c | SIGNOFF FAIL: 25 checks pass; rebuilt and faults fail on the models still committed from route-k, electrical on a pending row with nothing left under it; ir, slack and clocks open |
+| signoff-g, `signoff run signoff/lsu.toml --record` | 8b99a65 | SIGNOFF OPEN: 27 checks pass; ir, slack and clocks open, each failing item on signoff/pending; its figures are in runs/signoff.csv |
 | release-y, `signoff run signoff/lsu.toml --release` | 8b99a65 | SIGNOFF FAIL: 28 checks pass; ir, slack and clocks fail, each on a row of signoff/pending; frozen, antenna and levels have nothing to judge |
 
 Nothing is signed off, since only SIGNOFF PASS would be. What passes and what stays open, with each figure,
