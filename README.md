@@ -138,7 +138,7 @@ Open (each failure of sign-off is a row of signoff/pending):
 
 ## Release 1.0
 
-Release 1.0 is commit 4ad1ad0, tagged `v1.0`. It holds the frozen RTL (d93d2ef), the testbench and
+Release 1.0 is commit 4ad1ad0, which carries no tag in the repository. It contains the frozen RTL (d93d2ef), the testbench and
 reference model, the constraints of both modes, the flow and its own checks, the committed views of route-l
 (LEF abstract, Liberty at SS and FF, SDC of both modes), the documents and the run records. `make signoff`
 rebuilds from these files the database, GDS, netlists, SPEF and power reports, and judges them.
