@@ -2,6 +2,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 SIGNOFF_CONFIG := signoff/lsu.toml
+SIGNOFF_OUT := build/signoff/lsu
 VERILATOR_THREADS := 4
 
 # the stamps and the flow's folders first, since the other fragments name them in their rules
@@ -41,14 +42,16 @@ placed-checks: flow-ci
 # the project's own checks of targets that sign-off does not measure
 own-checks: sim-checks layout-checks check-insertion
 
-# every result from the sources to the GDS, the ECO and the hand-off views, then sign-off and the own checks,
-# all of them run even when one fails
+# every result from the sources to the GDS, the ECO and the hand-off views, then sign-off, the own checks
+# and the power report, which reads sign-off's power and drop and check-idle's windows, all of them run even
+# when one fails
 signoff: final
 	$(MAKE) eco
 	$(MAKE) views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/lsu || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) power-report || status=1; \
 	exit $$status
 
 # the floorplan, clock-tree and congestion pictures, and the README's copies of them

@@ -1,34 +1,34 @@
 VIEWS := $(FLOW_BUILD)/views
-VIEWS_SIGNOFF ?= build/signoff/views
 VIEWS_CHECKED ?= views
 VIEWS_RUN ?= route-m
 COMPARE_CORNERS ?= ss ff
-COMMITTED_VIEWS := lsu.lef lsu_ss.lib lsu_ff.lib lsu_func.sdc lsu_shift.sdc
+COMMITTED_VIEWS := lsu.lef lsu_ss.lib lsu_ss_early.lib lsu_ff.lib lsu_ff_early.lib lsu_func.sdc lsu_shift.sdc
 
-.PHONY: views views-update check-lef compare-views
+.PHONY: views views-update check-lef compare-views power-report
 
 # hand-off views, checked against the database they come from
-views: $(VIEWS)/lsu_ss.lib $(VIEWS)/lsu_ff.lib $(VIEWS)/lsu_power.rst
+views: $(foreach corner,ss ff,$(VIEWS)/lsu_$(corner).lib $(VIEWS)/lsu_$(corner)_early.lib)
 	$(MAKE) --no-print-directory check-lef compare-views VIEWS_CHECKED=$(VIEWS)
 
-# a timing model in a session for each corner; the SS session also writes the corner-free views
-$(VIEWS)/lsu_ss.lib: $(FLOW_BUILD)/final/lsu.gds flow/views.tcl flow/func.sdc flow/shift.sdc
+# late and early timing models in a session for each corner; the SS session also writes the corner-free views
+$(VIEWS)/lsu_ss.lib $(VIEWS)/lsu_ss_early.lib &: $(FLOW_BUILD)/final/lsu.gds flow/views.tcl flow/func.sdc flow/shift.sdc
 	mkdir -p $(@D) $(FLOW_BUILD)/logs
 	VIEW_CORNER=ss $(OPENROAD) -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/logs/views_ss.log flow/views.tcl
 
-$(VIEWS)/lsu_ff.lib: $(FLOW_BUILD)/final/lsu.gds flow/views.tcl flow/func.sdc
+$(VIEWS)/lsu_ff.lib $(VIEWS)/lsu_ff_early.lib &: $(FLOW_BUILD)/final/lsu.gds flow/views.tcl flow/func.sdc
 	mkdir -p $(@D) $(FLOW_BUILD)/logs
 	VIEW_CORNER=ff $(OPENROAD) -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/logs/views_ff.log flow/views.tcl
 
-# Power of the workload's busy and idle windows at SS and TT, with sign-off's own power and drop at SS.
-# check-idle cuts the windows from a fresh netlist run before it judges the ratio, so its verdict is left
-# to own-checks here and only the age of the dumps is tested.
-$(VIEWS)/lsu_power.rst: $(VIEWS)/lsu_ss.lib scripts/power_report.tcl scripts/power_report.py
-	-$(MAKE) --no-print-directory check-idle
+# Power of the workload's busy and idle windows at SS and TT, beside sign-off's own power and drop at SS.
+# It reads the windows of the last check-idle and the power and ir results of the last full sign-off run,
+# so make signoff writes it after both, and it fails when either is missing or older than the final database.
+power-report:
 	@for window in busy idle; do \
 	  test $(POWER_WORK)/$$window.vcd -nt $(FLOW_BUILD)/final/lsu.odb || \
-	    { echo "views: FAIL no $(POWER_WORK)/$$window.vcd newer than the final database"; exit 1; }; \
+	    { echo "power_report: FAIL no $(POWER_WORK)/$$window.vcd newer than the final database, run make check-idle"; exit 1; }; \
 	done
+	@test $(SIGNOFF_OUT)/report.json -nt $(FLOW_BUILD)/final/lsu.odb || \
+	  { echo "power_report: FAIL no sign-off run in $(SIGNOFF_OUT) newer than the final database"; exit 1; }
 	for corner in SS TT; do \
 	  POWER_CORNER=$$corner POWER_DB=$(FLOW_BUILD)/final/lsu.odb POWER_SPEF=$(FLOW_BUILD)/final/lsu.spef \
 	  POWER_WINDOWS="busy $(POWER_WORK)/busy.vcd idle $(POWER_WORK)/idle.vcd" POWER_SCOPE=lsu_power_top/bench/dut \
@@ -36,9 +36,8 @@ $(VIEWS)/lsu_power.rst: $(VIEWS)/lsu_ss.lib scripts/power_report.tcl scripts/pow
 	    scripts/power_report.tcl > /dev/null || { grep '^power_report:\|ERROR' $(FLOW_BUILD)/logs/views_power_$$corner.log; exit 1; }; \
 	  grep '^power_report:' $(FLOW_BUILD)/logs/views_power_$$corner.log; \
 	done
-	signoff run $(SIGNOFF_CONFIG) --only power,ir --out $(VIEWS_SIGNOFF) || true
-	python3 scripts/power_report.py --signoff $(VIEWS_SIGNOFF) --windows $(VIEWS)/power --lef $(VIEWS)/lsu.lef \
-	  --run $(VIEWS_RUN) --out $@
+	python3 scripts/power_report.py --signoff $(SIGNOFF_OUT) --windows $(VIEWS)/power --lef $(VIEWS)/lsu.lef \
+	  --run $(VIEWS_RUN) --out $(VIEWS)/lsu_power.rst
 
 # the committed views from the last build, which sign-off's rebuilt check then holds to it
 views-update:
@@ -52,7 +51,8 @@ compare-views:
 	@mkdir -p $(FLOW_BUILD)/logs
 	@status=0; \
 	for corner in $(COMPARE_CORNERS); do \
-	  COMPARE_CORNER=$$corner COMPARE_MODEL=$(VIEWS_CHECKED)/lsu_$$corner.lib COMPARE_DB=$(FLOW_BUILD)/final/lsu.odb \
+	  COMPARE_CORNER=$$corner COMPARE_MODEL=$(VIEWS_CHECKED)/lsu_$$corner.lib \
+	  COMPARE_EARLY_MODEL=$(VIEWS_CHECKED)/lsu_$${corner}_early.lib COMPARE_DB=$(FLOW_BUILD)/final/lsu.odb \
 	  COMPARE_SPEF=$(FLOW_BUILD)/final/lsu.spef COMPARE_OUT=$(FLOW_BUILD)/views/compare/$$corner.tsv \
 	  $(OPENROAD) -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/logs/compare_views_$$corner.log scripts/compare_views.tcl \
 	    > /dev/null || status=1; \

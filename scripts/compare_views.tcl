@@ -2,7 +2,8 @@ source $::env(ORFS_VARS)
 source $::env(PLATFORM_TCL)
 
 set corner $::env(COMPARE_CORNER)
-set model_file $::env(COMPARE_MODEL)
+set late_file $::env(COMPARE_MODEL)
+set early_file $::env(COMPARE_EARLY_MODEL)
 set out $::env(COMPARE_OUT)
 set tolerance_ps [expr {[info exists ::env(COMPARE_TOLERANCE_PS)] ? $::env(COMPARE_TOLERANCE_PS) : 2.0}]
 file mkdir [file dirname $out]
@@ -12,22 +13,24 @@ proc fail {message} {
   exit 1
 }
 
-foreach path [list $model_file $::env(COMPARE_DB) $::env(COMPARE_SPEF)] {
+foreach path [list $late_file $early_file $::env(COMPARE_DB) $::env(COMPARE_SPEF)] {
   if {![file exists $path]} {
     fail "no file $path"
   }
 }
 
-# the model as a timer reads it
+# the models as a timer reads them, the late one for max delays and the early one for min
 set libs [dict get {ss WC_NLDM_LIB_FILES ff BC_NLDM_LIB_FILES} $corner]
 foreach lib [concat $::env($libs) $::env(ADDITIONAL_LIBS)] {
   read_liberty $lib
 }
-if {[catch {read_liberty $model_file} message]} {
-  fail "$model_file does not read: $message"
-}
-if {[get_lib_cells -quiet lsu_$corner/lsu] eq ""} {
-  fail "$model_file has no cell lsu in library lsu_$corner"
+foreach {side model_file library} [list max $late_file lsu_$corner min $early_file lsu_${corner}_early] {
+  if {[catch {read_liberty -$side $model_file} message]} {
+    fail "$model_file does not read: $message"
+  }
+  if {[get_lib_cells -quiet $library/lsu] eq ""} {
+    fail "$model_file has no cell lsu in library $library"
+  }
 }
 
 # model arcs, from the Liberty text
@@ -44,7 +47,8 @@ proc interpolate {axis values load} {
   return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
 }
 
-proc model_figures {path load} {
+# The early model keeps the earlier of its rise and fall clock to output, every other figure the later.
+proc model_figures {path load side} {
   set file [open $path]
   set lines [split [read $file] "\n"]
   close $file
@@ -52,24 +56,27 @@ proc model_figures {path load} {
   set pin ""
   set type ""
   set axis {}
+  set table ""
   foreach line $lines {
     if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
       set type ""
     } elseif {[regexp {related_pin\s*:\s*"?([^";]+)"?} $line -> related] && $related ne "clk"} {
       fail "arc of $pin related to $related"
     } elseif {[regexp {timing_type\s*:\s*(\w+)} $line -> type]} {
+    } elseif {[regexp {^\s*(\w+)\([^)]*\)\s*\{} $line -> table]} {
     } elseif {[regexp {index_1\("([^"]+)"\)} $line -> values]} {
       set axis [split [string map {" " ""} $values] ,]
     } elseif {[regexp {values\("([^"]+)"\)} $line -> values]} {
       set values [split [string map {" " ""} $values] ,]
       set keys {setup_rising setup hold_rising hold rising_edge clock_to_output
         min_clock_tree_path insertion_min max_clock_tree_path insertion_max}
-      if {![dict exists $keys $type]} {
+      if {![dict exists $keys $type] || [string match *transition $table]} {
         continue
       }
       set key [dict get $keys $type]
       set value [expr {[llength $values] == 1 ? [lindex $values 0] : [interpolate $axis $values $load]}]
-      if {![dict exists $figures $pin $key] || ($key eq "insertion_min") == ($value < [dict get $figures $pin $key])} {
+      set earliest [expr {$key eq "insertion_min" || ($key eq "clock_to_output" && $side eq "min")}]
+      if {![dict exists $figures $pin $key] || $earliest == ($value < [dict get $figures $pin $key])} {
         dict set figures $pin $key $value
       }
     }
@@ -77,12 +84,14 @@ proc model_figures {path load} {
   return $figures
 }
 
-
 set file [open flow/func.sdc]
 regexp -line {^set_load (\S+) \[all_outputs\]} [read $file] -> load_ff
 close $file
-if {[catch {model_figures $model_file $load_ff} model]} {
-  fail "$model_file: $model"
+foreach {side model_file} [list max $late_file min $early_file] {
+  if {[catch {model_figures $model_file $load_ff $side} figures]} {
+    fail "$model_file: $figures"
+  }
+  dict set model $side $figures
 }
 
 # Block with its extracted parasitics and the functional clocks and loads, first without derates, as the model
@@ -130,9 +139,9 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     $clock [llength $times] [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
     [tcl::mathfunc::max {*}$times]]
 }
-if {[dict exists $model clk insertion_max]} {
+if {[dict exists $model max clk insertion_max]} {
   puts [format "compare_views: %s model clock tree path, min %.1f max %.1f ps" [string toupper $corner] \
-    [dict get $model clk insertion_min] [dict get $model clk insertion_max]]
+    [dict get $model max clk insertion_min] [dict get $model max clk insertion_max]]
 }
 
 # Figures as the model writer defines them, in ps: setup is data delay less clock latency plus the setup
@@ -189,54 +198,66 @@ set bare [block_figures]
 read_sdc $derates_file
 set with_ocv [block_figures]
 
-# differences
+# Setup and hold are judged in both models, since a hold check reads the early one. The late clock to
+# output is held to the block's latest arrival and the early one to its earliest.
 set file [open $out w]
-puts $file "port\tfigure\tblock_ps\tblock_ocv_ps\tmodel_ps\tdifference_ps"
+puts $file "port\tmodel\tfigure\tblock_ps\tblock_ocv_ps\tmodel_ps\tdifference_ps"
 set worst {}
 set compared 0
-set failures 0
-dict for {port kinds} $bare {
-  dict for {kind value} $kinds {
-    set ocv [dict get $with_ocv $port $kind]
-    if {$kind eq "clock_to_output_min"} {
-      set model_value [expr {[dict exists $model $port clock_to_output] ? [dict get $model $port clock_to_output] : ""}]
-    } else {
-      set model_value [expr {[dict exists $model $port $kind] ? [dict get $model $port $kind] : ""}]
-    }
-    if {$value eq "" && $model_value eq ""} {
-      continue
-    }
-    if {$value eq "" || $model_value eq ""} {
-      puts $file [format "%s\t%s\t%s\t%s\t%s\tmissing" $port $kind $value $ocv $model_value]
-      puts "compare_views: $port $kind is [expr {$value eq "" ? "only in the model" : "missing from the model"}]"
-      incr failures
-      continue
-    }
-    set difference [expr {$model_value - $value}]
-    puts $file [format "%s\t%s\t%.2f\t%.2f\t%.2f\t%.2f" $port $kind $value $ocv $model_value $difference]
-    set ocv_gap [expr {abs($ocv - $value)}]
-    if {![dict exists $worst $kind] || abs($difference) > abs([lindex [dict get $worst $kind] 0])} {
-      dict set worst $kind [list $difference $port [expr {[dict exists $worst $kind] ? [lindex [dict get $worst $kind] 2] : 0.0}]]
-    }
-    dict set worst $kind [lreplace [dict get $worst $kind] 2 2 [expr {max([lindex [dict get $worst $kind] 2], $ocv_gap)}]]
-    incr compared
-    if {$kind ne "clock_to_output_min" && abs($difference) > $tolerance_ps} {
-      incr failures
+set failures {late 0 early 0}
+foreach {side label} {max late min early} {
+  set figures [dict get $model $side]
+  dict for {port kinds} $bare {
+    dict for {kind value} $kinds {
+      if {$kind eq "clock_to_output_min" && $side eq "max" || $kind eq "clock_to_output" && $side eq "min"} {
+        continue
+      }
+      set model_kind [expr {$kind eq "clock_to_output_min" ? "clock_to_output" : $kind}]
+      set ocv [dict get $with_ocv $port $kind]
+      set model_value [expr {[dict exists $figures $port $model_kind] ? [dict get $figures $port $model_kind] : ""}]
+      if {$value eq "" && $model_value eq ""} {
+        continue
+      }
+      if {$value eq "" || $model_value eq ""} {
+        puts $file [format "%s\t%s\t%s\t%s\t%s\t%s\tmissing" $port $label $model_kind $value $ocv $model_value]
+        puts "compare_views: $port $model_kind is [expr {$value eq "" ? "only in the $label model" : "missing from the $label model"}]"
+        dict incr failures $label
+        continue
+      }
+      set difference [expr {$model_value - $value}]
+      puts $file [format "%s\t%s\t%s\t%.2f\t%.2f\t%.2f\t%.2f" $port $label $model_kind $value $ocv $model_value $difference]
+      set ocv_gap [expr {abs($ocv - $value)}]
+      set key [list $label $model_kind]
+      if {![dict exists $worst $key] || abs($difference) > abs([lindex [dict get $worst $key] 0])} {
+        dict set worst $key [list $difference $port [expr {[dict exists $worst $key] ? [lindex [dict get $worst $key] 2] : 0.0}]]
+      }
+      dict set worst $key [lreplace [dict get $worst $key] 2 2 [expr {max([lindex [dict get $worst $key] 2], $ocv_gap)}]]
+      incr compared
+      if {abs($difference) > $tolerance_ps} {
+        dict incr failures $label
+      }
     }
   }
 }
 close $file
 
-foreach kind {setup hold clock_to_output clock_to_output_min} {
-  if {![dict exists $worst $kind]} {
-    fail "no $kind figure at any port"
+foreach label {late early} {
+  foreach kind {setup hold clock_to_output} {
+    if {![dict exists $worst [list $label $kind]]} {
+      fail "no $kind figure at any port of the $label model"
+    }
+    lassign [dict get $worst [list $label $kind]] difference port ocv_gap
+    puts [format "compare_views: %s %s %s, model less block at most %+.2f ps (%s); the derates move the block by up to %.1f ps" \
+      [string toupper $corner] $label $kind $difference $port $ocv_gap]
   }
-  lassign [dict get $worst $kind] difference port ocv_gap
-  puts [format "compare_views: %s %s, model less block at most %+.2f ps (%s); the derates move the block by up to %.1f ps" \
-    [string toupper $corner] $kind $difference $port $ocv_gap]
 }
 puts "compare_views: $compared figures written to $out"
-if {$failures} {
-  fail "[file tail $model_file] has $failures port figures more than $tolerance_ps ps from the block or missing"
+foreach {label model_file} [list late $late_file early $early_file] {
+  if {[dict get $failures $label]} {
+    puts "compare_views: FAIL [file tail $model_file] has [dict get $failures $label] port figures more than $tolerance_ps ps from the block or missing"
+  }
 }
-puts "compare_views: PASS [file tail $model_file] within $tolerance_ps ps of the block at [string toupper $corner]"
+if {[tcl::mathop::+ {*}[dict values $failures]]} {
+  exit 1
+}
+puts "compare_views: PASS [file tail $late_file] and [file tail $early_file] within $tolerance_ps ps of the block at [string toupper $corner]"

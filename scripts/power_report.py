@@ -2,6 +2,7 @@
 import argparse
 import collections
 import csv
+import json
 import re
 import sys
 import tomllib
@@ -11,7 +12,8 @@ HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w
 VOLTS = 0.63
 DROP_LIMIT_PCT = 3.0
 WINDOWS = [("SS", "busy"), ("SS", "idle"), ("TT", "busy"), ("TT", "idle")]
-MACRO_MW = tomllib.loads(Path("signoff/lsu.limits.toml").read_text())["power"]["macro_mw"]
+MACRO_MW = {cell: value for path in ("signoff/lsu.limits.toml", "signoff/lsu.toml")
+            for cell, value in tomllib.loads(Path(path).read_text()).get("power", {}).get("macro_mw", {}).items()}
 
 
 def fail(message):
@@ -62,6 +64,17 @@ def macro_counts(path):
             if row[1] in MACRO_MW:
                 counts[row[1]] += 1
     return counts
+
+
+def signoff_sections(folder, names):
+    report = folder / "report.json"
+    if not report.is_file():
+        fail(f"no sign-off report {report}")
+    checks = json.loads(report.read_text()).get("checks", {})
+    for name in names:
+        result = checks.get(name)
+        if result is None or result["status"] == "n/a" or any(item["status"] == "error" for item in result["items"]):
+            fail(f"sign-off's {name} check did not run in {report}")
 
 
 def table(title, header, rows):
@@ -161,6 +174,7 @@ def main():
     args = parser.parse_args()
 
     # power by unit
+    signoff_sections(args.signoff, ("power", "ir"))
     signoff = read_groups(args.signoff / "power" / "instances.tsv")
     windows = {key: read_groups(args.windows / f"{key[0]}.{key[1]}.tsv") for key in WINDOWS}
     names = sorted(set(signoff) | {name for groups in windows.values() for name in groups},
@@ -177,7 +191,8 @@ def main():
                    for index, total in enumerate(totals)]
     added = sum(MACRO_MW[cell] * count for cell, count in macro_counts(args.signoff / "power" / "instances.tsv").items()) / 1e3
     totals[0] += added
-    rows.append(["specification's macro power, added by sign-off", ""] + [f"{added * 1e3:.3f}"] + ["not added"] * len(WINDOWS))
+    if MACRO_MW:
+        rows.append(["specification's macro power, added by sign-off", ""] + [f"{added * 1e3:.3f}"] + ["not added"] * len(WINDOWS))
     rows.append(["standard cells", ""] + [f"{value * 1e3:.3f}" for value in cell_totals])
     rows.append(["total", ""] + [f"{value * 1e3:.3f}" for value in totals])
     header = ["group", "cells", "SS busy, sign-off (mW)"] + [f"{corner} {window} (mW)" for corner, window in WINDOWS]
