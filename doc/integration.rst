@@ -770,7 +770,7 @@ Hand-off views
 ==============
 
 ``make views`` builds every view from the final database into
-``build/lsu/views``. The LEF abstract, the two Liberty models and the SDC files
+``build/lsu/views``. The LEF abstract, the Liberty models and the SDC files
 are also committed in ``views/`` (``make views-update`` copies them), and
 sign-off's rebuilt check holds them to the built ones.
 
@@ -790,9 +790,10 @@ sign-off's rebuilt check holds them to the built ones.
      - outline, signal pins on their edges and layers, the M7 and M6 strap ends
        as supply pins, obstructions on M1 to M7 over the whole block
    * - Liberty
-     - ``lsu_ss.lib``, ``lsu_ff.lib``
-     - timing models at SS (0.63 V, 100 C) and FF, from the routed block with
-       extracted parasitics, one corner in each session
+     - ``lsu_ss.lib``, ``lsu_ff.lib``, ``lsu_ss_early.lib``,
+       ``lsu_ff_early.lib``
+     - late and early timing models at SS (0.63 V, 100 C) and FF, from the
+       routed block with extracted parasitics, one corner in each session
    * - netlist
      - ``lsu.v``, ``lsu_pg.v``
      - the final netlist without and with supply connections, scan chains
@@ -819,7 +820,35 @@ Timing models
 The models are written by OpenSTA's ``write_timing_model`` with the core clock
 alone and without a driving cell. Each input has scalar setup and hold
 constraints against the rising edge of ``clk``, and each output a
-clock-to-output table against its load. These limits apply:
+clock-to-output table against its load. Each corner has a late model
+(``lsu_ss.lib``, ``lsu_ff.lib``) and an early one (``lsu_ss_early.lib``,
+``lsu_ff_early.lib``, libraries ``lsu_ss_early`` and ``lsu_ff_early``). Their
+clock-to-output tables hold the latest and the earliest arrival and slew of the
+block at each load, and they are otherwise the same.
+
+The chip's timer must read both models of a corner, the late one with
+``read_liberty -max`` and the early one with ``read_liberty -min`` (with
+``-corner`` when SS and FF share a session), and time the block with a
+propagated clock. OpenSTA then takes each check from one model:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - analysis
+     - model
+     - arcs used
+   * - setup at SS and FF
+     - late
+     - setup constraints of the inputs, latest clock to output
+   * - hold at SS and FF
+     - early
+     - hold constraints of the inputs, earliest clock to output
+
+A timer that reads the late model alone takes its latest clock to output for
+hold as well, which was up to 54.4 ps late at SS and 29.8 ps at FF on route-m.
+With an ideal clock OpenSTA subtracts the model's clock tree path from every arc,
+so the block is not timed as built. These limits apply:
 
 * Paths through the macros rest on the PDK's typical-only SRAM models, so every
   figure of such a path is an estimate.
@@ -834,16 +863,14 @@ clock-to-output table against its load. These limits apply:
   22.5 ps (``dtlb_rsp2_ppn[1]``) and 21.4 ps (``axil_wvalid``) on route-j (run
   views-a), most on ports that fan out to many registers. This comparison was
   not repeated on route-k, route-l or route-m.
-* Each output has one clock-to-output figure, the latest. The earliest arrival
-  is up to 29.8 ps earlier at FF (``scan_out[6]``) and 54.4 ps at SS
-  (``dtlb_req0_vpn[25]``) on route-m, which a receiver's hold check must allow
-  for.
 
-``scripts/compare_views.tcl`` (``make compare-views``) compares each model with
-the block's own timing at every port: the setup and hold of each input and the
-clock-to-output of each output, at the SS and FF corners, with the block
-constrained as the model was written. It fails when a figure lies more than
-2 ps from the block's. On route-m the largest differences were these:
+``scripts/compare_views.tcl`` (``make compare-views``) compares both models of
+each corner with the block's own timing at every port, with the block
+constrained as the models were written. It judges the setup and hold of each
+input in both models, the late clock to output against the block's latest
+arrival and the early one against its earliest. It fails when a figure lies
+more than 2 ps from the block's. On route-m, whose hand-off had the late models
+alone, the largest differences were these:
 
 .. list-table:: Model less block, largest difference (ps), run route-m
    :header-rows: 1
@@ -899,5 +926,5 @@ its figure.
 
 For the chip's clock tree, the insertion figures above are the ones to balance
 against; the latest nine registers lie 12 ps past the limit and do not move the
-mean. For hold at the block's outputs, use the earliest clock-to-output of the
-block, not the model's single figure (see the timing models above).
+mean. For hold at the block's outputs, use the early models (see the timing models
+above).
