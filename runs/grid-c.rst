@@ -288,7 +288,9 @@ Not run
 =======
 
 Sign-off's ir check, on any database. The model leaves out the rails, the
-stacks and the macros' bars, and the two calibrations split the drop below M5
-differently, so the figures are estimates. The cells drew in proportion to
-their area, since no power table of the new limits was available. No routing
-was tried with wider or denser M5, and the M4.W.3 vias were not fixed.
+stacks and the macros' bars, so it cannot see whether grid-q's shorter halo
+feeds the VSS rail under the tag copies, and the two calibrations split the
+drop below M5 differently. Its figures are estimates. The cells drew in
+proportion to their area, since no power table of the new limits was
+available. No routing was tried with wider or denser M5, and the M4.W.3 vias
+were not fixed.
