@@ -93,6 +93,8 @@ proc allow_for_divider {{hold_uncertainty 8.0}} {
 # functional paths, so the repair stops with scan inputs left (RSZ-0064). What a round leaves at a scan input
 # therefore gets a delay cell ahead of that pin alone, which no functional path passes.
 #
+# On a routed database the parasitics argument is empty, and the extracted parasitics read beforehand stay.
+#
 # Input paths are timed here from the SDC's reference register, which is clocked later than sign-off's at each
 # corner (input_reference_offsets), so every input's minimum delay is lowered by the larger offset of its clock for
 # the repair and set back to the SDC's value afterwards.
@@ -118,7 +120,9 @@ proc repair_hold {margin parasitics {rounds 4}} {
         -buffer_name hold_scan_$added -net_name hold_scan_net_$added
       incr added
     }
-    estimate_parasitics -$parasitics
+    if {$parasitics ne ""} {
+      estimate_parasitics -$parasitics
+    }
   }
   puts "clocks: $added delay cells ahead of scan inputs"
   set_dont_use $delay_cells

@@ -69,11 +69,12 @@ proc repair_routed {report {edits {repair_timing -setup -repair_tns 100; allow_f
   global_route -start_incremental
   uplevel #0 $edits
 
-  # only new and resized cells move
+  # only new, resized and moved cells move
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $cells $name] \
+      && [lrange [dict get $cells $name] 0 2] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
       }

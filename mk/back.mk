@@ -11,7 +11,7 @@ klayout -zz -rd design=lsu -rd def_file=$(FLOW_BUILD)/final/lsu.def -rd out=$(FL
   -rd gds_files="$(abspath $(GDS_CELLS))" -rd black_boxes='fakeram' -r flow/gds.py
 endef
 
-.PHONY: cts route final views eco check-insertion
+.PHONY: cts route final views eco eco-clock eco-hold check-insertion
 
 # clock tree, routing and the final database, each stage reading the database of the one before
 $(FLOW_BUILD)/cts/cts.odb: $(call stage_inputs,$(FLOW_BUILD)/place/placed.odb,flow/cts.tcl flow/clocks.tcl)
@@ -62,6 +62,16 @@ eco: $(FLOW_BUILD)/final/lsu.odb
 	$(OPENROAD) -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/logs/eco.log flow/eco.tcl
 	$(OPENROAD) -threads 1 -log $(FLOW_BUILD)/logs/eco_apply.log flow/eco_apply.tcl
 	$(stream_gds)
+
+# Clock and hold repair with placement changes on the routed database, ahead of make eco. Not yet part of it:
+# on route-p the incremental detailed route of the clock edits stopped with DRT-1231 on an untouched pin.
+eco-clock: $(FLOW_BUILD)/final/lsu.odb
+	mkdir -p $(FLOW_BUILD)/logs
+	$(OPENROAD) -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/logs/eco_clock.log flow/eco_clock.tcl
+
+eco-hold: $(FLOW_BUILD)/final/lsu.odb
+	mkdir -p $(FLOW_BUILD)/logs
+	$(OPENROAD) -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/logs/eco_hold.log flow/eco_hold.tcl
 
 # insertion delay on the final database, limits from the specification unless given
 check-insertion:
