@@ -11,22 +11,29 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0 -extend_to_boundary
+# M6 and M7 straps close to their track shares (15% and 25%), since the drop is mostly along the straps
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 6.0 -offset 2.0 -extend_to_boundary
 # VDD and VSS straps on M7 stand in pairs 72 nm apart, where a pair blocks fewer tracks than two single straps
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.072 -pitch 5.6 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.072 -pitch 5.4 -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # V6 cuts at pdngen's default pitch stand closer than the deck's 45 nm spacing
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 
-# macro grid
+# macro grids
+# The tag copies' halo is short on their south side, so that the core's M5 stripes reach the VSS rail of the
+# row beneath them, which a 2 um halo left fed only along M1 and M2.
 # dense M5 over the macros lands on their M4 supply bars and carries their current up to the M6 straps
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_64x256 fakeram7_256x32} \
-  -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.4
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+foreach {grid cells halo} {
+  macros {fakeram_256x64 fakeram7_256x32} {2.0 2.0 2.0 2.0}
+  tags fakeram7_64x256 {2.0 0.3 2.0 2.0}
+} {
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -cells $cells -halo $halo
+  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.4
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+}
 
 pdngen
 
