@@ -6,6 +6,7 @@ open_stage cts/cts
 routing_layers
 
 # global route, clock nets first, judged before any detailed routing
+record_clock_cells
 global_route_clock_first $build/route/congestion.rpt
 estimate_parasitics -global_routing
 report_clock_detours
@@ -31,6 +32,7 @@ foreach round {1 2} {
   estimate_parasitics -global_routing
   puts "route: setup repair round $round"
   report_worst_slack -max
+  report_insertion slow
 }
 
 # electrical repair again after the setup rounds, which resize and move drivers
@@ -47,7 +49,13 @@ global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $build/route/congestion_hold.rpt
 check_placement -verbose
+estimate_parasitics -global_routing
+report_clock_detours
+report_insertion slow
 
+# The incremental routes can still detour clock nets around new crowding, so the final placement is routed
+# again from scratch, clock nets first, and the detailed router follows the routes judged below.
+global_route_clock_first $build/route/congestion_final.rpt
 estimate_parasitics -global_routing
 report_clock_detours
 report_insertion slow

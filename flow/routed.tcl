@@ -18,11 +18,48 @@ proc route_details {report} {
 # legalization after repair
 # A repair buffer can land further from a free site than the default window of about 27 um reaches (DPL-0036
 # on wire23112 in route-l's first try, with 35% slew margin), so such a cell may then move up to 200 um.
+# Clock cells stay where the tree put them unless a repair resized them. In route-o a legalization round moved a
+# leaf net's cells, and the next incremental global route took that net's worst clock-pin slew from 50 to 102 ps.
 proc legalize {} {
+  set held [hold_clock_cells]
   if {[catch {detailed_placement} message]} {
     puts "routed: $message, legalizing again with a wider window"
     detailed_placement -max_displacement {200 200}
   }
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# every cell on a clock net, with its master, as the tree left it
+proc record_clock_cells {} {
+  set ::clock_cells {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      dict set ::clock_cells [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  puts "routed: [dict size $::clock_cells] cells on clock nets recorded"
+}
+
+proc hold_clock_cells {} {
+  set block [ord::get_db_block]
+  set held {}
+  if {![info exists ::clock_cells]} {
+    return $held
+  }
+  dict for {name master} $::clock_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] eq $master} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  return $held
 }
 
 # extracted parasitics, read once for each corner
