@@ -52,13 +52,6 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_clock_detours
 report_insertion slow
-
-# The incremental routes can still detour clock nets around new crowding, so the final placement is routed
-# again from scratch, clock nets first, and the detailed router follows the routes judged below.
-global_route_clock_first $build/route/congestion_final.rpt
-estimate_parasitics -global_routing
-report_clock_detours
-report_insertion slow
 report_insertion fast
 report_worst_slack -max
 report_worst_slack -min

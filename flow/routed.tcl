@@ -18,8 +18,10 @@ proc route_details {report} {
 # legalization after repair
 # A repair buffer can land further from a free site than the default window of about 27 um reaches (DPL-0036
 # on wire23112 in route-l's first try, with 35% slew margin), so such a cell may then move up to 200 um.
-# Clock cells stay where the tree put them unless a repair resized them. In route-o a legalization round moved a
-# leaf net's cells, and the next incremental global route took that net's worst clock-pin slew from 50 to 102 ps.
+# Clock cells stay where the tree put them unless a repair resized them, so that the incremental global routes
+# leave the clock nets as they are. In route-o a legalization round moved a leaf net's cells, and the next
+# incremental route took that net's worst clock-pin slew from 50 to 102 ps. Routing the final placement again
+# from scratch instead left the clock routes as they were but cost 420 ps of setup (route-q1).
 proc legalize {} {
   set held [hold_clock_cells]
   if {[catch {detailed_placement} message]} {
