@@ -265,4 +265,6 @@ the input offset counted by the hold repair, built once from a clean clone
 with its sign-off (signoff-m) and record run (record-m). tree-f and tree-g
 record the attempts on route-m's clock-pin slew and insertion delay at the
 tree stage and first global route, and route-o the routed build of the chosen
-tree change.
+tree change. grid-c models the supply mesh and bounds the static drop,
+and route-q records the grid at its track shares, the clock cells held
+through the route stage's repairs and the first clock ECO on route-p.

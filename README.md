@@ -111,12 +111,12 @@ Closed:
 
 Open (each failure of sign-off is a row of signoff/pending):
 
-- Static IR drop: 12.6% against 3%. Sign-off feeds the rails at the M7 strap ends on the north and south edges
-  only. The M6 strap ends on the east and west edges are supply pins too, but fed there the drop of route-j
-  fell by only 0.8 points, M6 at 14% of its tracks reached 10.3%, and threshold recovery saved 0.02 points
-  (runs/grid-b.rst). At the measured current, 3% fed from the M7 ends would need more strap pairs than M7 has
-  tracks, so the requirements conflict here. The macros' power counts their Liberty power and the
-  specification's 2.5 mW each together, about twice the plan.
+- Static IR drop: at the corrected macro power (the kit's models alone), 6.8%/7.6% on route-m's grid (route-p)
+  and 5.6%/5.5% on the current grid (route-q, fed at every pin, M6 at 14.2% and M7 at 25.0% of their tracks),
+  by `signoff run --only power,ir` on each final database before any ECO (runs/route-q.rst). 3% would need 2.6
+  times the M7 metal (runs/grid-c.rst), so the requirements conflict here. The flow at HEAD (grid, route stage,
+  feed points, early models) has been built only to the final stage (route-q), not through make signoff; the
+  figures elsewhere in this README come from route-m (f95b911).
 - Clock-pin slew: 3 of 10,882 clock pins at up to 61.0 ps at TT against 60 (route-m; route-l 14 at 91.2).
   They are registers of pipe 0's S2 address at the far end of one leaf net whose buffer stands 10 to 24 um
   from all its loads, outside its cluster (runs/tree-g.rst). Attempts: far sinks judged on the placement
