@@ -4,7 +4,7 @@ VIEWS_RUN ?= route-m
 COMPARE_CORNERS ?= ss ff
 COMMITTED_VIEWS := lsu.lef lsu_ss.lib lsu_ss_early.lib lsu_ff.lib lsu_ff_early.lib lsu_func.sdc lsu_shift.sdc
 
-.PHONY: views views-update check-lef compare-views power-report
+.PHONY: views views-update check-lef compare-views power-report macro-power
 
 # hand-off views, checked against the database they come from
 views: $(foreach corner,ss ff,$(VIEWS)/lsu_$(corner).lib $(VIEWS)/lsu_$(corner)_early.lib)
@@ -38,6 +38,10 @@ power-report:
 	done
 	python3 scripts/power_report.py --signoff $(SIGNOFF_OUT) --windows $(VIEWS)/power --lef $(VIEWS)/lsu.lef \
 	  --run $(VIEWS_RUN) --out $(VIEWS)/lsu_power.rst
+
+# each macro's power in the last sign-off run against the specification's figure for the drop check
+macro-power:
+	python3 scripts/macro_power.py $(SIGNOFF_OUT) --run $(VIEWS_RUN) --out $(VIEWS)/macro_power.rst
 
 # the committed views from the last build, which sign-off's rebuilt check then holds to it
 views-update:
