@@ -198,40 +198,62 @@ Supply pins
 -----------
 
 The supply pins are the ends of the power straps where they cross the 2.7 um
-die margin (run route-m). Each rail has 45 vertical M7 straps, 0.544 um wide,
-which end in a pin shape on the north and on the south edge, and 20 horizontal
-M6 straps, 0.288 um wide, which end in a pin shape on the east and on the west
-edge. That gives 130 shapes a rail.
+die margin. The M7 straps run vertically in VDD and VSS pairs, 0.544 um wide,
+and end in a pin shape on the north and on the south edge. The M6 straps run
+horizontally in pairs, 0.288 um wide, and end in a pin shape on the east and on
+the west edge. The committed abstract is route-m's, with 45 M7 pairs at a 5.6 um
+pitch and 20 M6 pairs at 10.8 um, 130 shapes a rail. The flow now builds the
+grid of run route-q, with 47 M7 pairs at 5.4 um and 35 M6 pairs at 6.0 um,
+164 shapes a rail, and views built from the current flow carry it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 12 12 22 22 22
+   :widths: 10 8 10 10 22 22 18
 
-   * - layer
+   * - run
+     - layer
      - edges
      - shapes a rail and edge
      - VSS span (um)
      - VDD span (um)
      - *k*
-   * - M7
+   * - route-m
+     - M7
      - north, south
      - 45
      - x = 4.428 + 5.6\ *k* to 4.972 + 5.6\ *k*
      - x = 5.044 + 5.6\ *k* to 5.588 + 5.6\ *k*
      - 0 to 44
-   * - M6
+   * - route-m
+     - M6
      - east, west
      - 20
      - y = 4.556 + 10.8\ *k* to 4.844 + 10.8\ *k*
      - y = 4.940 + 10.8\ *k* to 5.228 + 10.8\ *k*
      - 0 to 19
+   * - route-q
+     - M7
+     - north, south
+     - 47
+     - x = 4.428 + 5.4\ *k* to 4.972 + 5.4\ *k*
+     - x = 5.044 + 5.4\ *k* to 5.588 + 5.4\ *k*
+     - 0 to 46
+   * - route-q
+     - M6
+     - east, west
+     - 35
+     - y = 4.556 + 6.0\ *k* to 4.844 + 6.0\ *k*
+     - y = 4.940 + 6.0\ *k* to 5.228 + 6.0\ *k*
+     - 0 to 34
 
 The die stops at M7, so the chip grid cannot contact the straps along their
-length. It must connect to every M7 shape at both edges, because the drop
-figures below assume all 90 M7 feed points of each rail. Sign-off feeds the
-rails at the M7 shapes only, so the M6 shapes carry no current in those figures.
-The chip should connect the M6 shapes as well. Fed there too, the drop of run
-route-j fell by 0.8 points (run grid-b).
+length. The chip must feed every supply pin of the block: the M7 strap ends on
+the north and south edges and the M6 strap ends on the east and west edges.
+Sign-off's drop figure assumes a source at each of them, since its
+configuration gives a feed point at every pin shape (164 a rail on route-q's
+grid). route-m's figures below were taken before those feed points existed,
+with sources at the M7 shapes alone, so its M6 shapes carry no current in
+them.
 
 Scheduler and ROB
 =================
@@ -673,10 +695,16 @@ The idle ratio is judged at TT by ``make check-idle``, which gives 13.6% on
 route-m, within the specification's 15%. At SS, where leakage at 100 C
 dominates the idle window, the same windows give a higher ratio.
 
-The macros have typical-only Liberty views. Sign-off adds the specification's
-2.5 mW for each fakeram_256x64 and fakeram7_64x256 and 1.2 mW for each
-fakeram7_256x32 to their Liberty power, so the macro rows are estimates. The
+The macros have typical-only Liberty views, so the macro rows are estimates. The
 totals and the IR drop below include the macros, so they are estimates too.
+Sign-off now takes the macro power from the Liberty views alone, about 2.55 mW a
+macro at 900 MHz, which covers the specification's figures. In route-m's
+sign-off run it still added the specification's 2.5 mW for each fakeram_256x64
+and fakeram7_64x256 and 1.2 mW for each fakeram7_256x32 on top (the 47.400 mW
+row), and that addition is in route-m's sign-off total and drop. Without it,
+run route-p, route-m's flow rebuilt, drew 66.75 mW at SS. ``make macro-power``
+lists each macro's power in the last sign-off run against the specification's
+figure.
 
 Current and IR drop
 -------------------
@@ -760,6 +788,11 @@ Current and IR drop
      - 18.9
      - -59.8
      - ``data_array.half_column[0].way_macro[5].bank.macro`` (161.0, 85.6)
+
+With the macros at their models' power, sign-off's power and ir checks on the
+final database before any ECO read 6.80% (42.8 mV) on VDD and 7.58% (47.8 mV)
+on VSS on route-m's grid fed at the M7 pins (run route-p), and 5.62% (35.4 mV)
+and 5.54% (34.9 mV) on route-q's grid fed at every pin (run route-q).
 
 The specification's limit is 3% of 0.63 V, 18.9 mV per rail, for the block and
 the chip grid together, since their drops add. The block alone takes more than
@@ -917,8 +950,10 @@ its figure.
        ``[31]`` and ``[30]``)
      - signoff-m
    * - static IR drop, 3% per rail
-     - 12.63% on VDD, 12.49% on VSS, fed at the M7 pins alone
-     - signoff-m
+     - 12.63% on VDD, 12.49% on VSS, fed at the M7 pins alone with the
+       specification's macro power added. 5.62% and 5.54% on route-q's grid,
+       fed at every pin with the macros at their models' power
+     - signoff-m, route-q
    * - insertion delay, 350 ps to core registers
      - 362.0 ps to the latest core register at SS, with the BUFx4
        driver on ``clk``

@@ -1005,8 +1005,11 @@ Power grid
 The grid uses the M1 and M2 cell rails, M5 stripes, horizontal M6 straps and
 vertical M7 straps. The M5 stripes are 0.12 um wide, at a 5.4 um pitch over
 the rows and at 1.08 um over the macros, where they land on the macros' M4
-supply bars and carry the macro current up to the M6 straps. The
-seven-metal platform is derived at build time from the installed PDK by
+supply bars and carry the macro current up to the M6 straps. The macro grids
+keep a 2 um halo, cut to 0.3 um on the south side of the tag copies so that
+the core's M5 VSS stripes reach the VSS rail of the top row beneath them
+(y = 162.54 um). With the full halo that rail was fed only along M1 and M2.
+The seven-metal platform is derived at build time from the installed PDK by
 removing M8, M9, V7 and V8 only, so the PDK's DRC and LVS decks still apply.
 
 The die stops at M7, so no higher metal can contact the M7 straps along their
@@ -1015,7 +1018,7 @@ boundary. Every M7 strap therefore runs the full height of the die, and its two
 ends in the 2.7 um die margin on the north and south edges are supply pins.
 The M6 straps likewise run the full width of the die, and their ends in the
 margin on the east and west edges are supply pins too, so the grid is fed from
-all four edges (90 pins a rail on M7 and 40 on M6). No other shape is a supply
+all four edges (94 pins a rail on M7 and 70 on M6). No other shape is a supply
 pin.
 
 The straps may take at most 15% of the M6 tracks and 25% of the M7 tracks. Both
@@ -1023,112 +1026,144 @@ layers have a 64 nm pitch, which gives 3,931 vertical M7 tracks and 3,262
 horizontal M6 tracks across the core. A track is taken when a minimum-width
 wire on it would break the spacing to a strap, and that spacing is 72 nm beside
 any wire wider than 33 nm. A strap of width *w* therefore takes about
-(*w* + 0.176 um) / 0.064 um tracks. The VDD and VSS straps of a pair stand
-72 nm apart, so a pair of 0.544 um straps takes 20 or 21 tracks, where two
-separate straps would take 22 or 23.
+(*w* + 0.176 um) / 0.064 um tracks. The VDD and VSS straps stand in pairs, and
+no track fits in the gap between them, so an M7 pair takes about 21 tracks and
+an M6 pair about 13, where two separate straps would take about 22.5 and 14.5.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 18 18 24 14 14
+   :widths: 10 14 14 14 20 14 14
 
    * - layer
      - strap width
+     - gap in a pair
      - pair pitch
      - tracks taken
      - share
      - limit
    * - M7
      - 0.544 um
-     - 5.6 um
-     - 923 of 3,931
-     - 23.5%
+     - 72 nm
+     - 5.4 um
+     - 981 of 3,931
+     - 25.0%
      - 25%
    * - M6
      - 0.288 um
-     - 10.8 um
-     - 278 of 3,262
-     - 8.5%
+     - 96 nm
+     - 6.0 um
+     - 463 of 3,262
+     - 14.2%
      - 15%
 
-M7 takes nearly all of its share, because the resistance along the M7 straps
-sets the drop. M6 stays at 8.5%, because the load pipes' read buses cross the
-macro field on M6, and twice the M6 straps lowered the drop by only 2%.
+Both layers are taken as close to their shares as a pair pitch allows, because
+the drop lies along the straps. M6 pairs at 5.6 um would take about 15.3%. The
+load pipes' read buses cross the macro field on M6. In the field's busiest
+10.8 um band, signal wires took 32% of the M6 tracks on the wiring of run
+route-j (run grid-b), so more than half of the tracks stay free beside straps
+at 15%, and run route-q routed on this grid.
 
 IR drop
 -------
 
 The static drop limit is 3% of 0.63 V, which is 18.9 mV per rail. It is the
-block's own drop, measured with the voltage sources only at the supply pins, so
-it includes the drop along the straps. Sign-off feeds a rail only at its pins
-on the highest layer, the M7 strap ends, so its figure leaves the M6 pins on
-the east and west edges out. Fed there too, the drop of run route-j fell by
-0.8 points (run grid-b). In a
-hierarchy the limit is shared between the levels, since their drops add. This
-block takes all of it as the specification's limit for the block, and the
-chip-level share is left to integration.
+block's own drop, measured with ideal sources at the supply pins, so it
+includes the drop along the straps. In a hierarchy the limit is shared between
+the levels, since their drops add. This block takes all of it as the
+specification's limit for the block, and the chip-level share is left to
+integration.
+
+Sign-off feeds each rail at every supply pin. On its own it would feed a net
+only at its pins on the highest layer, the M7 strap ends, so the sign-off
+configuration (``[power] sources`` in signoff/lsu.toml) gives a feed point at
+the centre of each pin shape, 164 a net (94 on M7 and 70 on M6).
+scripts/supply_sources.py writes them from the grid database (``make
+supply-sources``), and ``make check-sources``, one of the layout checks, fails
+when they differ from the database's pins. The drop figures therefore hold only
+when the chip grid feeds every pin.
+
+Sign-off takes the macro power from the PDK's macro models alone, with nothing
+added. The models charge every macro 1.345 pJ on each clock edge, whether it is
+accessed or not, and about 0.13 mW of leakage, which comes to about 2.55 mW at
+900 MHz for each of the three types. That covers the specification's figure for
+a data or tag macro and exceeds the one for a predictor copy. The models are
+typical-only, so every drop figure below is an estimate. ``make macro-power``
+lists each macro's power in the last sign-off run against the specification's
+figure.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 20 20
+   :widths: 28 10 22 20 20
 
    * - macro
      - count
-     - power each
+     - power each, specification
+     - power each, model
      - current each at 0.63 V
    * - fakeram_256x64
      - 16
      - 2.5 mW
-     - 3.97 mA
+     - 2.55 mW
+     - 4.05 mA
    * - fakeram7_64x256
      - 2
      - 2.5 mW
-     - 3.97 mA
+     - 2.55 mW
+     - 4.05 mA
    * - fakeram7_256x32
      - 2
      - 1.2 mW
-     - 1.90 mA
+     - 2.55 mW
+     - 4.05 mA
 
-The macros draw 47.4 mW in total (75.2 mA), of which 40 mW falls on the data
-field. Until the workload run gives the standard-cell power, it is estimated by
-OpenSTA at SS on the placed database, with 0.1 transitions per cycle at every
-input, propagated through the logic. That gives 34.0 mW (54.0 mA), so each rail
-carries an estimated 129.2 mA.
+The macros draw about 51 mW. Run route-q drew 66.99 mW at SS in the workload,
+106.3 mA a rail, so the standard cells draw about 16 mW.
 
 A rail's M7 straps are fed at both ends. With the load spread evenly along them,
 the drop at mid-height is *IR*/8, where *R* is the end-to-end resistance of the
 rail's straps in parallel. One 0.544 um strap over the 214.11 um die height has
-157.8 ohm at the PDK's 0.401 ohm per square, and the 45 straps of a rail have
-3.51 ohm.
+157.8 ohm at the PDK's 0.401 ohm per square, and the 47 straps of a rail have
+3.36 ohm, so 106.3 mA drops 44.6 mV along M7 alone. The M6 straps and the M5
+stripes carry part of the current, and sign-off measures less.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 22 18 20
+   :widths: 12 24 16 14 17 17
 
-   * - load
-     - current per rail
-     - *R* for 18.9 mV
-     - straps needed
-     - *IR*/8 with 45 straps
-   * - macros
-     - 75.2 mA
-     - 2.01 ohm
-     - 79
-     - 33.0 mV
-   * - macros and cells
-     - 129.2 mA
-     - 1.17 ohm
-     - 135
-     - 56.6 mV
+   * - run
+     - grid
+     - fed at
+     - power at SS
+     - VDD drop
+     - VSS drop
+   * - route-p
+     - route-m's (M6 at 10.8 um, M7 at 5.6 um, 2 um halo)
+     - M7 pins
+     - 66.75 mW
+     - 6.80% (42.8 mV)
+     - 7.58% (47.8 mV)
+   * - route-q
+     - this one (M6 at 6.0 um, M7 at 5.4 um, 0.3 um south halo on the tag
+       copies)
+     - every pin
+     - 66.99 mW
+     - 5.62% (35.4 mV)
+     - 5.54% (34.9 mV)
 
-Even with no drop below M7, 135 straps a rail would take about 70% of the M7
-tracks, so the 3% limit cannot be met from the edges within the 25% share. With
-the load as placed, analyze_power_grid gives an estimated 89 mV (14.1%) on VDD
-and 88 mV on VSS, highest at mid-height in the data field, where the macro
-current is densest. Fed over the full length of the M7 straps instead, the same grid drops
-4 mV, so nearly all of the drop lies along M7. The M5 stripes run parallel to M7
-and carry a little of that current. The dense M5 over the macros saves 3%, and
-twice the M5 over the rows would save 7%, but it would take M5 tracks from the
-vertical signal wiring.
+Both runs are sign-off's power and ir checks on the final database, before any
+ECO. The worst cells of route-q lie at mid-height of the data field
+(``clock_split_44`` at 135.2, 106.1 um on VDD and ``clock_macro_4`` at 150.1,
+107.5 um on VSS). route-p's worst VSS cell stood on the rail beneath the tag
+copies, which the core's M5 stripes now reach.
+
+The 3% limit cannot be met within the strap shares. A resistor model of the M5
+to M7 mesh, calibrated on sign-off's drop, gave 35.3 mV for route-q's grid
+before it was built (run grid-c). At 106.6 mA a rail, within 0.3% of route-q's
+current, the model reaches 18.9 mV with 2.64 times route-q's M7 metal when M7
+alone is widened, about 66% of the M7 tracks, or with 2.05 times the metal of
+both M7 and M6, 51% and 29% of their tracks. With route-q's grid the block
+would have to draw about 57 mA a rail. The requirements' drop limit and strap
+shares therefore conflict, and the limit stays open.
 
 Timing budget
 =============
