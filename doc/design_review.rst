@@ -188,11 +188,12 @@ of a port.
        pins leaves out the drop along the straps. The macros alone draw 75 mA,
        and with feed at both ends the M7 drop uses the whole 18.9 mV once the
        straps of one rail reach 2.0 ohm end to end.
-     - The supply pins, and so the feed points of the drop analysis, are
-       placed only at the strap ends on the north and south edges, and the M7
-       straps were widened to 23.5% of the tracks. The estimated drop from
-       there is about 14%, and 3% would need about 70% of the M7 tracks, so
-       the limit stays open.
+     - The supply pins are the strap ends, M7 on the north and south edges
+       and M6 on the east and west edges, and sign-off feeds the drop analysis
+       at every one of them. The M7 straps take 25.0% of the tracks and the M6
+       straps 14.2%. Run route-q drops 5.6% on each rail at the kit's macro
+       power, and 3% would need about 2.6 times that M7 metal, about 66% of
+       the tracks, so the limit stays open.
      - sign-off's ``ir`` check on the routed block
    * - R19
      - not a fault
