@@ -42,15 +42,18 @@ placed-checks: flow-ci
 # the project's own checks of targets that sign-off does not measure
 own-checks: sim-checks layout-checks check-insertion
 
-# every result from the sources to the GDS, the ECO and the hand-off views, then sign-off, the own checks
-# and the power report, which reads sign-off's power and drop and check-idle's windows, all of them run even
-# when one fails
+# Every result from the sources to the GDS, the ECO and the hand-off views, then sign-off beside the own
+# checks, and last the power report, which reads sign-off's power and drop and check-idle's windows. All of
+# them run even when one fails. Sign-off's output goes to a log and is shown once the own checks end.
 signoff: final
 	$(MAKE) eco
-	$(MAKE) views
+	$(MAKE) -j2 views
+	mkdir -p $(dir $(SIGNOFF_OUT))
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & run=$$!; \
 	$(MAKE) -k own-checks || status=1; \
+	wait $$run || status=1; \
+	cat $(SIGNOFF_OUT).log; \
 	$(MAKE) power-report || status=1; \
 	exit $$status
 

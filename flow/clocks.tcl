@@ -73,6 +73,49 @@ proc report_insertion {corner} {
   }
 }
 
+# leaf buffers far from the middle of their loads, in um
+proc report_leaf_offsets {{limit 8.0} {count 5}} {
+  set rows {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master] || [string match ICG* $master]} {
+        set xs {}
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {![llength $xs]} {
+      continue
+    }
+    lassign [[$driver findITerm Y] getAvgXY] found dx dy
+    set cx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    set offset [ord::dbu_to_microns [expr {round(abs($dx - $cx) + abs($dy - $cy))}]]
+    lappend rows [list $offset [$driver getName] [llength $xs] [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy]]
+  }
+  set far [lmap row $rows {if {[lindex $row 0] > $limit} {set row} else continue}]
+  puts "leaf offsets: [llength $far] of [llength $rows] leaf buffers more than $limit um from the middle of their loads"
+  foreach row [lrange [lsort -real -decreasing -index 0 $far] 0 [expr {$count - 1}]] {
+    lassign $row offset name loads x y
+    puts [format "leaf offsets:   %.1f um %s (%d loads) at %.1f %.1f" $offset $name $loads $x $y]
+  }
+}
+
 # With both corners loaded, clk_axi takes the slow latency up to the divider's gate at the fast corner too, so
 # hold from clk_axi to clk reads better than it is. The repair session adds the difference to those paths.
 proc allow_for_divider {{hold_uncertainty 8.0}} {

@@ -16,8 +16,13 @@ proc registers_below {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
       set found [concat $found [registers_below [[$inst findITerm GCLK] getNet]]]
+    } elseif {[string match BUF* $master]} {
+      if {[[$inst findITerm Y] getNet] ne "NULL"} {
+        set found [concat $found [registers_below [[$inst findITerm Y] getNet]]]
+      }
     } elseif {![[$inst getMaster] isBlock]} {
       lappend found $inst
     }
@@ -207,6 +212,41 @@ foreach inst $root_cells {
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list BUFx12_ASAP7_75t_SL -sink_clustering_enable \
   -sink_clustering_size 30 -sink_clustering_max_diameter 30 -repair_clock_nets -clk_nets [join $tree_nets]
 
+# leaf buffers to the middle of their registers
+# The builder leaves some leaf buffers at the edge of their cluster, 10 to 24 um from every register they drive,
+# which gave the slowest clock pins of route-m.
+set moved 0
+foreach net [lsort -unique [lmap inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  [$inst findITerm Y] getNet
+}]] {
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set sinks [lmap iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match {BUF*} [[$inst getMaster] getName]] || [string match {ICG*} [[$inst getMaster] getName]]} {
+      set sinks {}
+      break
+    }
+    set inst
+  }]
+  if {![llength $sinks]} {
+    continue
+  }
+  lassign [centre $sinks] x y
+  lassign [$driver getLocation] x0 y0
+  set x [expr {round($x - [[$driver getMaster] getWidth] / 2)}]
+  set y [expr {round($y)}]
+  if {abs($x - $x0) + abs($y - $y0) > [ord::microns_to_dbu 2.0]} {
+    $driver setLocation $x $y
+    incr moved
+  }
+}
+puts "cts: $moved leaf buffers moved to the middle of their registers"
+
 # macros onto the register tree
 # Each macro takes its clock from a buffer of its own beside the nearest leaf buffer of the ungated tree, fed from
 # the same net, so it is clocked with the registers rather than ahead of them.
@@ -299,7 +339,7 @@ dict for {key sinks} $slow_sinks {
     set sum_x [expr {$sum_x + [lindex $sink 1]}]
     set sum_y [expr {$sum_y + [lindex $sink 2]}]
   }
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_SL] clock_split_$split]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_SL] clock_split_$split]
   set output [odb::dbNet_create $block clock_split_net_$split]
   $output setSigType CLOCK
   [$buffer findITerm A] connect [lindex $key 0]
@@ -314,6 +354,51 @@ dict for {key sinks} $slow_sinks {
 }
 puts "cts: [llength [concat {*}[dict values $slow_sinks]]] sinks over $slew_limit ps behind $split buffers"
 detailed_placement
+
+# each register clock pin's arrival at SS on placement estimates, in ps
+proc register_arrivals {} {
+  estimate_parasitics -placement
+  set arrivals {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      dict set arrivals [get_full_name $pin] [expr {[dict get $corners slow] / 1e-12}]
+    }
+  }
+  return $arrivals
+}
+
+# late gates one level up
+# An inferred gate hangs on a leaf net of the ungated tree and drives a tree of its own, so its registers arrive
+# about a buffer stage after the ungated ones (route-s: the cache_state valid and dirty sets). A gate whose latest
+# register lies past the balance ceiling takes its clock from the net one level up instead. Its enable loses
+# that time, which the timing repair below recovers.
+set arrivals [register_arrivals]
+set lifted 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || $gate in $root_gates || $gate in $link_gates} {
+    continue
+  }
+  set times [lmap register [registers_below [[$gate findITerm GCLK] getNet]] {
+    set name [string map {\\ ""} [$register getName]/CLK]
+    if {![dict exists $arrivals $name]} continue
+    dict get $arrivals $name
+  }]
+  set clock_net [[$gate findITerm CLK] getNet]
+  if {![llength $times] || [tcl::mathfunc::max {*}$times] <= 340.0 || [$clock_net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [[$clock_net getFirstOutput] getInst]
+  set parent [[$driver findITerm A] getNet]
+  if {![string match BUF* [[$driver getMaster] getName]] || $parent eq "NULL"} {
+    continue
+  }
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $parent
+  puts [format "cts: %s with %d registers up to %.1f ps, clock from %s" [$gate getName] [llength $times] \
+    [tcl::mathfunc::max {*}$times] [$parent getName]]
+  incr lifted
+}
+puts "cts: $lifted gates take their clock one level up"
 
 # groups balanced to a common latency
 # Each tree net's registers form a group, and a group that arrives early at SS gets a chain of buffers in front
@@ -380,13 +465,7 @@ set balanced_nets [concat [dict values $ungated_nets] [lmap inst [$block getInst
 }]]
 set chain 0
 for {set pass 0} {$pass < 3} {incr pass} {
-  estimate_parasitics -placement
-  set registers {}
-  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    dict for {pin corners} $pins {
-      dict set registers [get_full_name $pin] [expr {[dict get $corners slow] / 1e-12}]
-    }
-  }
+  set registers [register_arrivals]
 
   # a buffer that leads to both registers and gates is followed down to where the two part
   set added 0
@@ -489,5 +568,6 @@ report_checks -path_delay max -corner slow -group_path_count 20 -format end > $b
 report_checks -path_delay min -corner fast -group_path_count 20 -format end > $build/cts/hold_endpoints.rpt
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/cts/setup_paths.rpt
 report_design_area
+report_leaf_offsets
 
 write_db $build/cts/cts.odb

@@ -68,16 +68,16 @@ proc clock_pins {{names {}}} {
   return $found
 }
 
-# how far a group of pins is over the targets, in ps
+# how far a group of pins is over the targets in all, in ps
+# A sum and not the worst pin, so that an edit that mends some of a net's late registers counts.
 proc excess {figures} {
   global slew_target insertion_targets
-  set worst 0.0
+  set total 0.0
   dict for {name values} $figures {
     lassign $values clock arrival slew
-    set over [expr {max(0.0, $slew - $slew_target) + max(0.0, $arrival - [dict get $insertion_targets $clock])}]
-    set worst [expr {max($worst, $over)}]
+    set total [expr {$total + max(0.0, $slew - $slew_target) + max(0.0, $arrival - [dict get $insertion_targets $clock])}]
   }
-  return $worst
+  return $total
 }
 
 proc report_figures {label figures} {
@@ -181,9 +181,18 @@ proc larger {master_name} {
   return ""
 }
 
-# An edit is {instance master x y}. Applying one returns the edit that undoes it.
+# An edit is {instance master x y}, or {register_clock_pin net} to hang a register on another leaf net.
+# Applying one returns the edit that undoes it.
 proc apply_edit {edit} {
   global block db
+  if {[llength $edit] == 2} {
+    lassign $edit name net_name
+    set iterm [$block findITerm $name]
+    set undo [list $name [[$iterm getNet] getName]]
+    $iterm disconnect
+    $iterm connect [$block findNet $net_name]
+    return $undo
+  }
   lassign $edit name master x y
   set inst [$block findInst $name]
   set undo [list $name [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -199,6 +208,149 @@ dict for {name values} $before {
   dict set clock_names $name 1
 }
 
+# the clock gate that a net lies behind, or the ungated tree
+proc domain {net} {
+  while {[$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [input_net $driver]
+    if {$net eq "NULL"} {
+      break
+    }
+  }
+  return ungated
+}
+
+# leaf nets, those whose buffer drives register clock pins alone, with their domain and loads' middle
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"
+      || ![string match BUF* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+    continue
+  }
+  set names [lmap iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]
+  if {[llength $names] && [llength [lmap name $names {if {[dict exists $clock_names $name]} continue; set name}]] == 0} {
+    set arrivals [lmap name $names {lindex [dict get $before $name] 1}]
+    dict set leaf_nets [$net getName] [list [domain $net] {*}[load_centre $net] \
+      [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+  }
+}
+
+# Late registers can hang on a nearby leaf net of the same clock gate that arrives earlier. The three nearest
+# such nets within 40 um of the late registers are tried.
+proc rehang_candidates {net pins} {
+  global before leaf_nets insertion_targets
+  set late [lmap name $pins {
+    lassign [dict get $before $name] clock arrival
+    if {$arrival <= [dict get $insertion_targets $clock]} continue
+    set name
+  }]
+  if {![llength $late] || ![dict exists $leaf_nets [$net getName]]} {
+    return {}
+  }
+  set own_domain [lindex [dict get $leaf_nets [$net getName]] 0]
+  set xs {}
+  set ys {}
+  set latest 0.0
+  foreach name $late {
+    lassign [[[ord::get_db_block] findITerm $name] getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+    set latest [expr {max($latest, [lindex [dict get $before $name] 1])}]
+  }
+  set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set reach [ord::microns_to_dbu 40.0]
+  set nearby {}
+  dict for {other values} $leaf_nets {
+    lassign $values other_domain x y arrival
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {$other ne [$net getName] && $other_domain eq $own_domain && $distance < $reach && $arrival < $latest - 15.0} {
+      lappend nearby [list $distance $other]
+    }
+  }
+  set candidates {}
+  foreach row [lrange [lsort -real -index 0 $nearby] 0 2] {
+    lappend candidates [lmap name $late {list $name [lindex $row 1]}]
+  }
+  return $candidates
+}
+
+# the inferred clock gate a few levels above a leaf net, hung one level earlier in the tree
+# Root and link gates stay, since they already hang on the root's nets.
+proc lift_candidates {net} {
+  set current $net
+  for {set level 0} {$level < 4 && [$current getFirstOutput] ne "NULL"} {incr level} {
+    set driver [[$current getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      if {[regexp {^(clock_control|divider)\.} [$driver getName]]} {
+        return {}
+      }
+      set clock_net [[$driver findITerm CLK] getNet]
+      if {[$clock_net getFirstOutput] eq "NULL"} {
+        return {}
+      }
+      set above [[$clock_net getFirstOutput] getInst]
+      set parent [input_net $above]
+      if {![string match BUF* [[$above getMaster] getName]] || $parent eq "NULL" || [$parent getName] eq "clock_root"} {
+        return {}
+      }
+      return [list [list [list [$driver getName]/CLK [$parent getName]]]]
+    }
+    if {![string match BUF* $master]} {
+      return {}
+    }
+    set current [input_net $driver]
+    if {$current eq "NULL"} {
+      return {}
+    }
+  }
+  return {}
+}
+
+# register clock pins anywhere below a net
+proc pins_below {net} {
+  global clock_names
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {[dict exists $clock_names $name]} {
+      dict set found $name 1
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+        set found [dict merge $found [pins_below [$output getNet]]]
+      }
+    }
+  }
+  return $found
+}
+
+# setup slack at a gate's enable, in ps
+proc enable_slack {gate_pin} {
+  set pin [get_pins [string map {\\ "" /CLK /ENA} $gate_pin]]
+  return [expr {min([get_property $pin slack_max_rise], [get_property $pin slack_max_fall])}]
+}
+
+# The gates' enable slack on the extracted parasitics, which a lift must keep above a margin
+set enable_slacks {}
+dict for {net_name pins} $targets {
+  foreach candidate [lift_candidates [$block findNet $net_name]] {
+    set gate_pin [lindex $candidate 0 0]
+    dict set enable_slacks $gate_pin [enable_slack $gate_pin]
+  }
+}
+
 # Each candidate is judged on placement estimates against the same estimates without it, and its change is
 # added to the extracted figures. The routed wires detour, so the estimate alone reads the slew too low.
 estimate_parasitics -placement
@@ -209,38 +361,47 @@ dict for {net_name pins} $targets {
   set driver [[$net getFirstOutput] getInst]
   set driver_name [$driver getName]
   set master [[$driver getMaster] getName]
-  # clock gates stay, since moving one also moves its enable path
-  if {![string match BUF* $master]} {
-    puts "eco_clock: $net_name is driven by $master, left as it is"
-    continue
-  }
-  lassign [$driver getLocation] x0 y0
-  lassign [load_centre $net] cx cy
-  set width [[$driver getMaster] getWidth]
-  set height [[$driver getMaster] getHeight]
-  set cx [expr {$cx - $width / 2}]
-  set cy [expr {$cy - $height / 2}]
-  set bigger [larger $master]
+  # A gate that drives registers is not moved or sized, since its enable path would move with it.
+  set candidates {}
+  if {[string match BUF* $master]} {
+    lassign [$driver getLocation] x0 y0
+    lassign [load_centre $net] cx cy
+    set width [[$driver getMaster] getWidth]
+    set height [[$driver getMaster] getHeight]
+    set cx [expr {$cx - $width / 2}]
+    set cy [expr {$cy - $height / 2}]
+    set bigger [larger $master]
 
-  set candidates [list [list [list $driver_name $master $cx $cy]]]
-  if {$bigger ne ""} {
-    lappend candidates [list [list $driver_name $bigger $x0 $y0]] [list [list $driver_name $bigger $cx $cy]]
-  }
-  set parent [input_net $driver]
-  if {$parent ne "NULL" && [$parent getFirstOutput] ne "NULL"} {
-    set upper [[$parent getFirstOutput] getInst]
-    set upper_bigger [larger [[$upper getMaster] getName]]
-    if {$upper_bigger ne ""} {
-      lassign [$upper getLocation] ux uy
-      lappend candidates [list [list $driver_name [expr {$bigger ne "" ? $bigger : $master}] $cx $cy] \
-        [list [$upper getName] $upper_bigger $ux $uy]]
-      # a far-sink buffer halfway back towards its driver shares the long wire with it
-      lappend candidates [list [list $driver_name [expr {$bigger ne "" ? $bigger : $master}] \
-        [expr {($cx + $ux) / 2}] [expr {($cy + $uy) / 2}]] [list [$upper getName] $upper_bigger $ux $uy]]
+    lappend candidates [list [list $driver_name $master $cx $cy]]
+    if {$bigger ne ""} {
+      lappend candidates [list [list $driver_name $bigger $x0 $y0]] [list [list $driver_name $bigger $cx $cy]]
     }
+    set parent [input_net $driver]
+    if {$parent ne "NULL" && [$parent getFirstOutput] ne "NULL"} {
+      set upper [[$parent getFirstOutput] getInst]
+      set upper_bigger [larger [[$upper getMaster] getName]]
+      if {$upper_bigger ne ""} {
+        lassign [$upper getLocation] ux uy
+        lappend candidates [list [list $driver_name [expr {$bigger ne "" ? $bigger : $master}] $cx $cy] \
+          [list [$upper getName] $upper_bigger $ux $uy]]
+        # a far-sink buffer halfway back towards its driver shares the long wire with it
+        lappend candidates [list [list $driver_name [expr {$bigger ne "" ? $bigger : $master}] \
+          [expr {($cx + $ux) / 2}] [expr {($cy + $uy) / 2}]] [list [$upper getName] $upper_bigger $ux $uy]]
+      }
+    }
+    set watched [nearby_pins $net]
+  } else {
+    set watched [pins_below $net]
   }
 
-  set watched [nearby_pins $net]
+  foreach candidate [rehang_candidates $net $pins] {
+    lappend candidates $candidate
+    set watched [dict merge $watched [nearby_pins [$block findNet [lindex $candidate 0 1]]]]
+  }
+  foreach candidate [lift_candidates $net] {
+    lappend candidates $candidate
+    set watched [dict merge $watched [pins_below [$block findNet [lindex $candidate 0 1]]]]
+  }
   set base [clock_pins $watched]
   puts [format "eco_clock: %s, driver %s (%s), %d pins watched, excess %.1f ps" $net_name $driver_name $master \
     [dict size $watched] [excess [dict filter $before script {name values} {dict exists $watched $name}]]]
@@ -248,6 +409,10 @@ dict for {net_name pins} $targets {
   set best_cost [excess [dict filter $before script {name values} {dict exists $watched $name}]]
   set best_figures {}
   foreach candidate $candidates {
+    set lifted [expr {[llength [lindex $candidate 0]] == 2 && [dict exists $enable_slacks [lindex $candidate 0 0]]}]
+    if {$lifted} {
+      set enable_base [enable_slack [lindex $candidate 0 0]]
+    }
     set undo [lreverse [lmap edit $candidate {apply_edit $edit}]]
     estimate_parasitics -placement
     set trial [clock_pins $watched]
@@ -262,6 +427,14 @@ dict for {net_name pins} $targets {
     }
     set cost [excess $predicted]
     puts [format "eco_clock:   %s predicted excess %.1f ps" $candidate $cost]
+    if {$lifted} {
+      set gate_pin [lindex $candidate 0 0]
+      set enable [expr {[dict get $enable_slacks $gate_pin] + [enable_slack $gate_pin] - $enable_base}]
+      puts [format "eco_clock:   enable slack %.1f ps predicted" $enable]
+      if {$enable < 5.0} {
+        set cost 1e9
+      }
+    }
     foreach edit $undo {
       apply_edit $edit
     }
@@ -305,6 +478,9 @@ dict for {name undo} $originals {
 }
 set count [repair_routed $build/eco/clock_drc.rpt {foreach edit $::chosen {apply_edit $edit}}]
 foreach edit $chosen {
+  if {[llength $edit] == 2} {
+    continue
+  }
   lassign $edit name master x y
   lassign [[$block findInst $name] getLocation] lx ly
   set moved [ord::dbu_to_microns [expr {abs($lx - $x) + abs($ly - $y)}]]

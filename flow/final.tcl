@@ -15,6 +15,7 @@ extract_corners $build/final/lsu.spef
 report_insertion slow
 report_insertion fast
 report_clock_skew
+report_leaf_offsets
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max

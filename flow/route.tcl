@@ -10,6 +10,7 @@ record_clock_cells
 global_route_clock_first $build/route/congestion.rpt
 estimate_parasitics -global_routing
 report_clock_detours
+report_leaf_offsets
 report_insertion slow
 report_worst_slack -max
 report_worst_slack -min
@@ -51,6 +52,7 @@ global_route -end_incremental -congestion_report_file $build/route/congestion_ho
 check_placement -verbose
 estimate_parasitics -global_routing
 report_clock_detours
+report_leaf_offsets
 report_insertion slow
 report_insertion fast
 report_worst_slack -max

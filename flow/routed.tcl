@@ -3,8 +3,28 @@ proc routing_layers {} {
   source $::env(FASTROUTE_TCL)
 }
 
+# An incremental detailed route can stop with DRT-1231 on a pin whose net was not touched, once a moved cell
+# stands beside it. That net loses its wires too and the route runs again.
 proc route_details {report} {
-  detailed_route -output_drc $report -verbose 1
+  set block [ord::get_db_block]
+  for {set attempt 1} {[catch {detailed_route -output_drc $report -verbose 1} message]} {incr attempt} {
+    set nets {}
+    foreach word [regexp -all -inline {[^\s,'"`]+} $message] {
+      set iterm [$block findITerm [string map {\\ ""} $word]]
+      if {$iterm ne "NULL" && $iterm ne "" && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    if {![string match *1231* $message] || ![llength $nets] || $attempt > 3} {
+      error $message
+    }
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "routed: DRT-1231 at [$net getName], its wires removed, routing again"
+    }
+  }
   set count 0
   if {[file exists $report]} {
     set file [open $report]

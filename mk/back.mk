@@ -56,15 +56,16 @@ cts: $(FLOW_BUILD)/cts/cts.odb
 route: $(FLOW_BUILD)/route/detailed.odb
 final: $(FLOW_BUILD)/final/lsu.gds $(FLOW_BUILD)/final/lsu.png
 
-# timing repair on the routed database, which rewrites the final database and its GDS
+# Repair on the routed database: clock pins over their slew or insertion targets, then setup by cell swaps,
+# then hold with delay cells. Each step rewrites the final database, and the GDS is streamed again at the end.
 eco: $(FLOW_BUILD)/final/lsu.odb
 	mkdir -p $(FLOW_BUILD)/logs
+	$(OPENROAD) -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/logs/eco_clock.log flow/eco_clock.tcl
 	$(OPENROAD) -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/logs/eco.log flow/eco.tcl
 	$(OPENROAD) -threads 1 -log $(FLOW_BUILD)/logs/eco_apply.log flow/eco_apply.tcl
+	$(OPENROAD) -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/logs/eco_hold.log flow/eco_hold.tcl
 	$(stream_gds)
 
-# Clock and hold repair with placement changes on the routed database, ahead of make eco. Not yet part of it:
-# on route-p the incremental detailed route of the clock edits stopped with DRT-1231 on an untouched pin.
 eco-clock: $(FLOW_BUILD)/final/lsu.odb
 	mkdir -p $(FLOW_BUILD)/logs
 	$(OPENROAD) -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/logs/eco_clock.log flow/eco_clock.tcl
