@@ -779,7 +779,8 @@ The tree is built in levels, each with its own cells and placement.
    * - branch trees
      - BUFx12, SLVT
      - built by the tree builder below every gate and every ungated root, in
-       clusters of at most 30 sinks within 30 um
+       clusters of at most 30 sinks within 30 um, with each leaf buffer that
+       drives registers alone moved to the middle of their clock pins
    * - L2 link branch
      - BUFx16f, SLVT
      - a line of buffers at most 100 um apart from the root cluster to the
@@ -788,9 +789,11 @@ The tree is built in levels, each with its own cells and placement.
        the centre of their registers on the east side and take no region tree
    * - register-enable gates
      - ICGx1 from synthesis
-     - beside their registers, each with a tree of its own below it
+     - beside their registers, each with a tree of its own below it, hung
+       one level up the ungated tree where its latest register lies past
+       340 ps at SS
    * - far-sink buffers
-     - BUFx12, SLVT
+     - BUFx4, SLVT
      - one for each 10 um square of sinks whose clock slew at SS exceeds
        50 ps on the clock nets' global route, at the sinks' centre
    * - balance chains
@@ -800,6 +803,11 @@ The tree is built in levels, each with its own cells and placement.
    * - macro clocks
      - a copy of the nearest ungated leaf buffer
      - beside that leaf buffer, fed from its net, one for each macro
+   * - capture delays (ECO)
+     - BUFx2, SLVT
+     - on the routed database, one for each 20 ps that a setup path is short,
+       ahead of its capturing registers on their leaf net, where they have
+       the hold and the setup to spare
 
 The macros are taken off the clock while the trees are built and hung on the
 ungated trees afterwards, so that they are clocked with the registers rather
@@ -858,6 +866,15 @@ The tree of run route-j chose these settings. Its idle clock power at TT was
    * - ungated roots, port buffer, root gates
      - 18
      - 0.12 mW
+
+A register-enable gate adds about 55 ps at SS and its own tree one or two
+buffer stages, so the groups behind such gates on the ungated leaf nets were
+the latest of route-q (375.7 ps at the first global route). Hung one level up,
+where the clock arrives a buffer stage earlier, seven such gates took the latest
+register of route-t to 358.3 ps at the first global route and 341.5 ps on the
+extracted final database, and the balance chains padded the other groups to
+match (record route-t). Each gate's enable loses the same time, which the tree
+stage's timing repair recovers.
 
 The BUFx12 chain ends, most of them ahead of a gate's clock pin, cost as much
 as the idle ratio's whole margin, so chains that drive one clock pin now end in

@@ -3,26 +3,36 @@ proc routing_layers {} {
   source $::env(FASTROUTE_TCL)
 }
 
-# An incremental detailed route can stop with DRT-1231 on a pin whose net was not touched, once a moved cell
-# stands beside it. That net loses its wires too and the route runs again.
+# An incremental detailed route can stop with DRT-1231 on pins whose nets were not touched, once a moved or new
+# cell stands beside them. Those nets lose their wires too and the route runs again. The error carries only its
+# code, so the pins are read from the router's messages.
 proc route_details {report} {
   set block [ord::get_db_block]
-  for {set attempt 1} {[catch {detailed_route -output_drc $report -verbose 1} message]} {incr attempt} {
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
     set nets {}
-    foreach word [regexp -all -inline {[^\s,'"`]+} $message] {
-      set iterm [$block findITerm [string map {\\ ""} $word]]
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        set iterm [$block findITerm [string map {\\ ""} $pin]]
+      }
       if {$iterm ne "NULL" && $iterm ne "" && [$iterm getNet] ne "NULL"} {
-        lappend nets [$iterm getNet]
+        dict set nets [[$iterm getNet] getName] [$iterm getNet]
       }
     }
-    if {![string match *1231* $message] || ![llength $nets] || $attempt > 3} {
+    if {![string match *1231* $message] || ![dict size $nets] || $attempt > 3} {
       error $message
     }
-    foreach net $nets {
+    dict for {name net} $nets {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-      puts "routed: DRT-1231 at [$net getName], its wires removed, routing again"
+      puts "routed: DRT-1231 at $name, its wires removed, routing again"
     }
   }
   set count 0
@@ -173,6 +183,19 @@ proc repair_routed {report {edits {repair_timing -setup -repair_tns 100; allow_f
   puts "routed: [dict size $changed] cells new or changed, $rerouted nets to route again"
 
   global_route -end_incremental
+
+  # The tree's non-default rules are taken off before an incremental detailed route. With them the router
+  # judged the existing clock wires against double spacing to the rails and the cells' pins, and ended with
+  # 1,643 spacing violations that it could not mend on nets it had not been asked to route (route-t's hold
+  # repair). The wires stay as the first detailed route drew them, which met the default rules.
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "routed: non-default rules taken off $cleared nets"
   set count [route_details $report]
   fill_rows
   return $count

@@ -245,6 +245,15 @@ table.
      - 0
      - 0
      - 26,583
+   * - route-t
+     - d93d2ef
+     - detailed route, final after the ECO's cell swaps (sign-off's slack check)
+     - -29.96
+     - -346.6
+     - -4.77
+     - 0
+     - 0
+     - 26,681
 
 Sign-off checks that decided something are recorded too: mutants-baseline (the
 mutant check's baseline failing on the flattened RTL, and its fix). grid-a
@@ -268,3 +277,8 @@ tree stage and first global route, and route-o the routed build of the chosen
 tree change. grid-c models the supply mesh and bounds the static drop,
 and route-q records the grid at its track shares, the clock cells held
 through the route stage's repairs and the first clock ECO on route-p.
+route-t records the tree with leaf buffers in the middle of their registers
+and late register-enable gates one level up, which met the insertion delay and
+the clock-pin slew before any ECO, the ECO's later capture clocks and hold
+repair, and route-tx, the copy whose incremental routes run without the
+tree's non-default rules.

@@ -1,0 +1,237 @@
+=========================================================================
+route-t: leaf buffers in the middle, late gates one level up, clock ECO
+=========================================================================
+
+route-t is grid-q's flow (route-q) with three changes at the tree stage and
+the ECO stages on the routed database. It copied the placed database of
+route-r, a clean clone of 144afb6 built with ``make final`` and stopped in
+its route stage, since route-r repeats route-q. route-s is the same build
+without the gate change and was stopped at the end of its route stage, so
+that route-t's detailed route had the machine. All builds used the flow's
+pinned thread counts (8, and 14 in detailed routing).
+
+Tree stage
+==========
+
+The latest registers of route-q sat behind inferred clock gates. Each such
+gate hangs on a leaf net of the ungated tree and drives a tree of two levels
+of its own, and the gate's own delay adds about 55 ps at SS. The probe of
+route-s's tree database, which follows each late register's clock back to the
+port, gave for the latest cache_state set (arrivals at SS on placement
+estimates, ps):
+
+.. code-block:: text
+
+   ungated leaf clkbuf_leaf_4_clock_ungated_2_1   236
+   inferred gate _127352_ (ICGx1)                  292
+   clkbuf_0__067169_                               333
+   register cache_state.dirty[466]                 352
+
+The tree stage now does three things that route-q's did not:
+
+- every leaf buffer that drives registers alone is moved to the middle of
+  their clock pins before legalization (888 buffers in route-t),
+- far-sink buffers are BUFx4, not BUFx12,
+- an inferred gate whose latest register lies past the balance ceiling
+  (340 ps) takes its clock from the net one level up. Seven gates moved in
+  route-t, four of the cache_state valid and dirty sets and three of the pipe
+  stages.
+
+.. list-table:: end of the tree stage, SS, placement estimates
+   :header-rows: 1
+
+   * - build
+     - far sinks (buffers)
+     - latest register (ps)
+     - register skew (ps)
+     - clock-pin slew (ps)
+     - port skew, flow's count (ps)
+     - setup / hold WNS (ps)
+   * - route-r (route-q's flow)
+     - 696 (283)
+     - 373.9
+     - 118.5
+     - 65.7
+     - 74.1
+     - +1.07 / -3.30
+   * - route-s (leaf and far-sink change)
+     - 87 (62)
+     - 364.1
+     - 95.9
+     - 61.6
+     - 65.0
+     - +0.22 / +2.90
+   * - route-t (route-s and the gate change)
+     - 87 (62)
+     - 339.0
+     - 69.5
+     - 61.6
+     - 40.2
+     - -0.72 / +2.90
+
+The tree stage's database was built twice from the same placed database, the
+second time after the stage's procedures were merged (the gate pass and the
+balance pass now share one procedure for arrivals, and the register walk
+follows buffers too). Both wrote the same cts.odb, byte for byte.
+
+Route stage
+===========
+
+.. list-table:: route stage, SS, global-route parasitics
+   :header-rows: 1
+
+   * - build
+     - point
+     - latest register (ps)
+     - register skew (ps)
+     - clock-pin slew (ps)
+     - port skew, flow's count (ps)
+     - setup / hold WNS (ps)
+   * - route-r
+     - first global route
+     - 375.7
+     - 111.9
+     - 76.4
+     - 68.9
+     - -548.86 / -1.09
+   * - route-s
+     - first global route
+     - 379.3
+     - 111.8
+     - 54.2
+     - 72.9
+     - -443.50 / -14.51
+   * - route-s
+     - end of the stage
+     - 379.3
+     - 111.8
+     - 54.2
+     - 72.9
+     - -24.05 / -6.32
+   * - route-t
+     - first global route
+     - 358.3
+     - 90.7
+     - 54.2
+     - 52.0
+     - -632.23 / -5.22
+   * - route-t
+     - end of the stage
+     - 358.4
+     - 90.8
+     - 54.2
+     - 52.2
+     - -21.99 / -6.33
+
+The clock figures stay fixed through the stage's repair rounds, since the
+clock cells are held in place at each legalization, and the list of leaf
+buffers far from the middle of their loads (``report_leaf_offsets``) is the
+same at the end of the tree stage and at the end of the route stage: 15 of
+1,157 leaf buffers more than 8 um off. The largest offsets are two balance
+buffers (27.7 and 22.6 um), which the balance pass places at the first of
+their loads, three of the macros' clock buffers, which stand beside the
+nearest leaf buffer by design, and one leaf of unit gate 6 (17.5 um, 7
+registers).
+
+This most likely answers route-o's question, where the tree stage had put the
+leaf buffer of ``pipe1.s6_status`` in the middle and the final database had it
+at the far end of its net: route-o's route stage legalized clock cells like
+any other cell in each repair round. route-o's databases were lost with its
+machine, so its tree and route databases could not be compared to confirm it.
+
+The port skew in these tables is the flow's count, with ``scan_en`` free, so
+it counts more port registers than sign-off does.
+Detailed route and final stage
+==============================
+
+The detailed route (14 threads, 37 minutes, peak 18.1 GB) ended with no
+violation. The final stage extracted the database and read, with both corners
+loaded:
+
+.. code-block:: text
+
+   insertion clk slow: 10739 registers, min 248.9 mean 285.9 max 341.5 ps, skew 92.6 ps, slew 59.0 ps
+   port skew clk slow: 55.7 ps of 55.6 allowed, at load_queue.entry_pa[0][2]$_DFFE_PP_/CLK
+   insertion clk_axi slow: 143 registers, min 259.1 mean 269.9 max 282.6 ps, skew 23.4 ps, slew 25.1 ps
+   leaf offsets: 15 of 1157 leaf buffers more than 8.0 um from the middle of their loads
+   worst slack max -61.71
+   worst slack min -4.77
+
+The latest core register is at 341.5 ps against 350 (route-q 354.9, route-m
+362.0), before any ECO. The list of leaf offsets equals the tree stage's, so
+the detailed route kept the tree in place too.
+
+ECO stages
+==========
+
+``make eco`` ran its first three steps on the final database:
+
+.. code-block:: text
+
+   eco_clock: extracted, before, latest clk register at 341.5 ps at SS
+   eco_clock: extracted, before, worst clock-pin slew 50.8 ps at TT
+   eco_clock: 0 leaf nets with a clock pin over a target
+   eco: setup round 1, 185 endpoints, 653 cells swapped to SLVT
+   eco: setup round 2, 20 endpoints, 0 cells swapped to SLVT
+   eco: 1 input paths left under sign-off's reference
+   worst slack max -29.96
+   worst slack min -4.77
+
+The clock ECO had nothing to do: no clock pin over 57 ps at TT and no
+register later than 346 ps at SS. The cell swaps left 20 endpoints short, all
+of them flush registers of the store-address pipe (``sta_pipe.flush_pc_index``
+and ``flush_rob_tag``), by up to 30.0 ps. On the worst path every cell is
+already SLVT, five long wires through repair buffers take 55 to 105 ps each,
+and the capture register is clocked at 266.8 ps against 297.2 ps at the
+launching one.
+
+Three repairs were then tried on this database, each in a session of its own.
+
+- Sizing. The resizer's setup repair (``repair_timing -setup`` inside an
+  incremental route) stopped with RSZ-0074, as in route-j. A pass of our own
+  that gave each cell on the failing paths the next larger drive of its
+  function, kept only where it lowered the total negative slack, kept none.
+  Most cells on those paths already have the largest drive that the kit has
+  for their function, and no larger buffer lowered the total. That pass is
+  not kept in the flow.
+- Later capture clocks. The setup step of flow/eco_repair.tcl puts one
+  BUFx2 on a register's leaf net ahead of the failing registers for each
+  20 ps short, where every such register keeps 5 ps of hold beyond the
+  delay and 15 ps of setup on the paths it launches. The 20 registers have
+  50 to 78 ps of hold at their data pins and 435 to 907 ps of setup on their
+  outputs, so all three leaf nets qualified (5 buffers). On placement
+  estimates the worst register gained 45.5 ps of setup and lost 29 ps of
+  hold, which would leave about +15 ps of setup. This step has not been
+  routed.
+- Hold. The hold step's repair put 30 delay cells on the 25 endpoints under
+  5 ps. Its incremental detailed route first stopped with DRT-1231 on three
+  pins of untouched nets; the retry added in this run removed those nets'
+  wires and routed again, but the route then ended with 1,643 violations,
+  1,631 of them metal spacing on M1 and M2 between clock nets of the tree
+  (``clknet_0_*``, balance buffers) and the rails or cells' pins. Those nets
+  carry the tree's non-default rule (double spacing), and the first detailed
+  route had left them clean, so the incremental route most likely judges
+  their existing wires by that rule without routing them again. The
+  database was not written.
+
+So route-t's final database is the one after the cell swaps, with setup
+30.0 ps short at SS and hold 4.8 ps short at FF on the flow's extraction.
+
+route-tx: the incremental route without the non-default rules
+===============================================================
+
+route-tx is a copy of route-t's build after the cell swaps. Its routed repair
+takes the tree's non-default rule off every net (511 nets) before the
+incremental detailed route, and leaves their wires as they are. The same hold
+repair (30 delay cells) then routed with no violation:
+
+.. code-block:: text
+
+   routed: non-default rules taken off 511 nets
+   routed: 0 violations after detailed routing
+   insertion clk slow: 10739 registers, min 249.6 mean 286.0 max 341.6 ps, skew 92.0 ps, slew 59.0 ps
+   worst slack max -30.00
+   worst slack min -2.66
+
+That confirms the cause above, and the routed repair now does this in every
+ECO step.
