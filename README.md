@@ -7,21 +7,24 @@ memory-dependence predictor of 4,096 two-bit counters, and a 32 KB, 8-way, write
 the control and event registers. The block is one flat level, `lsu`, implemented on ASAP7 cut to seven
 metals (M1 to M7) at 900 MHz.
 
-<img src="doc/images/floorplan.png" width="420" alt="floorplan of run route-m">
+<img src="doc/images/floorplan.png" width="420" alt="floorplan of run route-t">
 
-The picture is the placed database of run route-m (macros, standard cells, and the M6 and M7 supply straps),
-drawn by flow/picture.tcl and copied by `make images`; route-m repeats the placement of route-k and route-l
-exactly. The data macros stand in four columns in the east, each half's pair facing a 20 um channel, the tag
-copies at the north edge of the west region and the predictor copies near the west edge. doc/images/clock.png
-shows route-m's clock tree and congestion.png the global router's map.
+The picture is the placed database of run route-t (macros, standard cells, and the M6 and M7 supply straps),
+drawn by flow/picture.tcl and copied by `make images`. The data macros stand in four columns in the east, each
+half's pair facing a 20 um channel, the tag copies at the north edge of the west region and the predictor
+copies near the west edge. doc/images/clock.png shows route-t's clock tree and congestion.png the global
+router's map.
 
-**The block is not signed off.** Run route-m is `make signoff`, once, from a clean clone of commit f95b911
-with an empty build folder (runs/route-m.rst). Its sign-off step (run signoff-m) ends SIGNOFF OPEN:
-29 checks pass, and two fail, each on a row of signoff/pending: the static IR drop (12.6% against 3%)
-and the clock-pin slew (3 of 10,882 clock pins at 61.0 ps at TT against 60). Setup and hold are met at every
-corner in both modes, and the port registers' skew is within its limit. The insertion delay fails the
-project's own check (362.0 ps against 350). With the release bars on the same database (release-m) the same
-two items fail and the other 29 checks pass. Release 1.0 (commit 4ad1ad0, run route-l) is described below.
+**The block is not signed off.** Run route-t is the flow of commit 309729c, built with `make final` and
+the ECO's first steps in a clone whose build folder took route-r's placed database (route-r is a clean clone
+of 144afb6 stopped in its route stage; runs/route-t.rst). Its sign-off (signoff-t, `signoff run
+signoff/lsu.toml --record` on the database after the ECO's cell swaps) ends SIGNOFF OPEN: 28 checks pass,
+and two fail, each on a row of signoff/pending. Setup misses by 30.0 ps at SS on 20 paths into the
+store-address pipe's flush registers, and hold by 4.8 ps at FF on 5 paths, because the ECO's later capture
+clocks and hold repair could not be routed on route-t (see Status). The static IR drop is 5.45% against 3%.
+The clocks check passes for the first time: every clock pin at or under 50.8 ps at TT and the port registers
+within 44.6 ps of the mean. `make check-insertion` passes at 341.5 ps against 350. Release 1.0 (commit
+4ad1ad0, run route-l) is described below. No release 1.1 has been made yet.
 
 The folder doc/ holds the specification, the interface (every port and register), the integration notes,
 the design review and the model-checking record. The folder runs/ holds the table of flow runs and a
@@ -29,41 +32,45 @@ record of each run that decided something, and views/ the committed hand-off vie
 
 ## Targets and results
 
-The routed figures come from run route-m: the frozen RTL of commit d93d2ef, built from a clean clone of
-commit f95b911 by `make signoff` (runs/route-m.rst). Sign-off's figures come from that `make signoff`'s own
-sign-off step (signoff-m) and from `signoff run signoff/lsu.toml --record` on the same database (record-m,
-whose figures are in runs/signoff.csv); the project's own checks come from the same `make signoff`. The
-macros have a typical-only timing model, so paths through them are estimates in every timing figure.
+The routed figures come from run route-t: the frozen RTL of commit d93d2ef and the flow of commit 309729c,
+whose tree stage moves leaf buffers to the middle of their registers and hangs late register-enable gates one
+level up (runs/route-t.rst). Sign-off's figures come from signoff-t, `signoff run signoff/lsu.toml --record`
+on route-t's database after the ECO's cell swaps (its figures are in runs/signoff.csv), and the project's own
+checks ran beside it on the same database. This is not a clean-checkout `make signoff`. The macros have a
+typical-only timing model, so paths through them are estimates in every timing figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, no negative slack | met at every corner in both modes: +0.05 ps at SS, +67.9 ps at TT, +91.0 ps at FF in `func` (route-l: +2.6 ps at SS) | signoff-m, record-m |
-| hold at SS, TT and FF, 8 ps uncertainty | no negative slack | met at every corner in both modes: +11.3 ps at SS, +10.4 ps at TT, +1.9 ps at FF in `func`; +11.8, +7.4 and +1.9 ps in `shift` (route-l: -0.2 ps at FF) | signoff-m, record-m |
-| insertion delay, core / through the divider | 350 / 420 ps | fails: latest core register 362.0 ps (min 252.9, mean 288.9), divided clock latest 298.7 ps, at SS with extracted parasitics, 12.0 ps over (route-l: 357.9) | route-m, `make check-insertion` |
-| skew at port registers | 5% of the period (55.6 ps) | met: 32.7 ps from the mean at SS, the most of any corner (route-l: 62.7 ps at SS) | signoff-m |
-| clock-pin slew at TT | 60 ps | fails: 3 of 10,882 clock pins over, worst 61.0 ps, registers of pipe 0's S2 address on one leaf net (route-l: 14 at 91.2 ps) | signoff-m |
-| data-pin slew, load and fanout | Liberty's limits (320 ps) | met at every corner, every port buffered | signoff-m |
-| routing | no violation | no violation: the router ends with none and sign-off's routing check finds none; no overflow at global route | route-m, signoff-m |
-| GDS, DRC and LVS | clean | sign-off's drc and lvs pass (fakeram macros as black boxes) | signoff-m |
-| dual-load throughput | at least 2,000 loads per 1,000 cycles | 2,000 | bench `+test=workload`, record-m |
-| load plus store commit throughput | at least 2,000 per 1,000 cycles | 2,000 | bench `+test=workload`, record-m |
-| isolated narrow stores (a limit of the unmasked macros) | reported | 500 per 1,000 cycles | bench `+test=workload`, record-m |
-| coverage | 90% of lines and branches | 99.7% / 99.4% | signoff-m |
-| idle standard-cell power over 1,000 idle cycles, judged at TT | at most 15% of the workload's | 13.6% (2.203 of 16.255 mW, extracted parasitics) | route-m, `make check-idle` |
-| SLVT share of instances | at most 32% | 12.8% (10,037 of 78,318) | route-m, `make check-slvt` |
-| static IR drop per rail | 3% | fails: 12.63% on VDD, 12.49% on VSS (79.6 mV beside a data macro at mid-height), with sign-off feeding the M7 pins only | signoff-m |
-| M6 / M7 strap track share | at most 15% / 25% | 8.5% / 23.5% | route-m, `make check-straps` |
-| outline and starting utilization | 1.2:1 at 48%, die at most 55,600 um2 | 1.2000:1, 48.42%, 256.932 x 214.110 um (55,012 um2) | route-m, `make check-outline`, signoff-m |
-| scan | 12 chains | 12 chains of 906 or 907 flip-flops, each behind a buffer at both ports; 1,035 shifts through every chain pass on the final netlist | route-m, `make check-scan` |
-| hand-off views | built and held to the committed ones | LEF, SS and FF Liberty and both SDC files match (sign-off's rebuilt); each model within 2.0 ps of the block at its ports | signoff-m, route-m `make compare-views` |
-| size | reported (the requirements' 50,000 cells was an estimate) | 71,248 cells from synthesis at `SQ_DEPTH` 16 as sign-off counts them; 78,318 placed cells in the final database | route-m, signoff-m |
-| no shape on M8, M9, V7, V8 | none | none among 1,131,473 shapes of the final GDS | route-m, `make check-gds` |
+| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, no negative slack | fails at SS: -30.0 ps in `func` on 20 paths into `sta_pipe.flush_pc_index` and `flush_rob_tag`; +67.6 ps at TT, +92.7 ps at FF (route-m: +0.05 ps at SS) | signoff-t |
+| hold at SS, TT and FF, 8 ps uncertainty | no negative slack | fails at FF: -4.8 ps on 5 paths in both modes (`pipe0.s4_size` to `s5_size`); +11.3 ps at SS, +6.9 ps at TT | signoff-t |
+| insertion delay, core / through the divider | 350 / 420 ps | met: latest core register 341.5 ps (min 248.9, mean 285.9), divided clock latest 294.7 ps, at SS with extracted parasitics (route-m: 362.0) | route-t, `make check-insertion` |
+| skew at port registers | 5% of the period (55.6 ps) | met: 44.6 ps from the mean (route-m: 32.7) | signoff-t |
+| clock-pin slew at TT | 60 ps | met: 50.8 ps at the worst of 10,882 clock pins (route-m: 3 pins at 61.0) | signoff-t |
+| data-pin slew, load and fanout | Liberty's limits (320 ps) | met at every corner, every port buffered | signoff-t |
+| routing | no violation | no violation: the router ends with none and sign-off's routing check finds none | route-t, signoff-t |
+| GDS, DRC and LVS | clean | sign-off's drc and lvs pass (fakeram macros as black boxes) | signoff-t |
+| dual-load throughput | at least 2,000 loads per 1,000 cycles | 2,000 | bench `+test=workload`, signoff-t |
+| load plus store commit throughput | at least 2,000 per 1,000 cycles | 2,000 | bench `+test=workload`, signoff-t |
+| isolated narrow stores (a limit of the unmasked macros) | reported | 500 per 1,000 cycles | bench `+test=workload`, signoff-t |
+| coverage | 90% of lines and branches | 99.7% / 99.4% | signoff-t |
+| idle standard-cell power over 1,000 idle cycles, judged at TT | at most 15% of the workload's | 13.9% (2.160 of 15.533 mW, extracted parasitics) | route-t, `make check-idle` |
+| SLVT share of instances | at most 32% | 13.2% (10,345 of 78,558) | route-t, `make check-slvt` |
+| static IR drop per rail | 3% | fails: 5.45% on VDD (34.4 mV), 5.39% on VSS, fed at all 164 supply pins of each net, at the kit's macro power (66.10 mW in all) | signoff-t |
+| M6 / M7 strap track share | at most 15% / 25% | 14.2% / 25.0% | route-t, `make check-straps` |
+| outline and starting utilization | 1.2:1 at 48%, die at most 55,600 um2 | 1.2000:1, 48.42%, 256.932 x 214.110 um (55,012 um2) | route-t, `make check-outline`, signoff-t |
+| scan | 12 chains | 12 chains of 906 or 907 flip-flops; 1,035 shifts through every chain pass on the final netlist | route-t, `make check-scan` |
+| hand-off views | built and held to the committed ones | LEF, late and early Liberty at SS and FF and both SDC files match (sign-off's rebuilt); each model within 2.0 ps of the block at its ports, early and late arcs | signoff-t, route-t `make compare-views` |
+| size | reported (the requirements' 50,000 cells was an estimate) | 71,248 cells from synthesis at `SQ_DEPTH` 16 as sign-off counts them; 78,558 placed cells in the final database | signoff-t |
+| no shape on M8, M9, V7, V8 | none | none among 1,151,937 shapes of the final GDS | route-t, `make check-gds` |
 
 ## Pictures
 
-| clock tree (route-m) | congestion at global route (route-m) |
+| clock tree (route-t) | congestion at global route (route-t) |
 |---|---|
 | <img src="doc/images/clock.png" width="380" alt="clock tree"> | <img src="doc/images/congestion.png" width="380" alt="congestion map"> |
+
+doc/images/routed.png is route-t's routed layout as the final stage wrote it, before the ECO, from
+flow/picture.tcl.
 
 The clock picture shows the nets of the tree that drive buffers and gates (yellow), with clock buffers in red
 and gates in magenta, over the placement; the leaf nets to the registers are left out. The congestion picture
@@ -85,53 +92,56 @@ Closed:
 - Size is reported, not a target: the requirements' 50,000 cells was an estimate, and at `SQ_DEPTH` 16 the
   frozen RTL synthesizes to about 71,000 standard cells with nothing padded or cut.
 - The full flow to a routed GDS on the seven-metal stack from a clean checkout, `make signoff` once from an
-  empty build folder (route-m), with stage rules that follow their inputs' content (runs/make-stamps.rst). It
-  repeats exactly at its pinned thread counts: route-m's clean build on a new machine gave every figure of its
-  first build.
+  empty build folder (route-m, on the flow of f95b911), with stage rules that follow their inputs' content
+  (runs/make-stamps.rst). It repeats exactly at its pinned thread counts: route-m's clean build on a new machine
+  gave every figure of its first build. The flow at HEAD has not yet run as one clean `make signoff`.
 - Routing: no violation. The stacked data macros stand 0.576 um apart.
-- Setup at every corner in both modes, with the ECO stage swapping 518 data-path cells to SLVT and leaving the
-  clock network alone.
-- Hold at every corner in both modes (+1.9 ps at FF): the hold repair before routing lowers each input's
-  minimum delay by its clock's reference-register offset against sign-off, so input paths are repaired as
-  sign-off times them (route-l missed by 0.2 ps at FF on one input path).
-- Skew at port registers: 32.7 ps at SS against 55.6, with the L2 link's clock gates on a branch of their own
-  from the root cluster and wide gates balanced branch by branch (runs/tree-e.rst; route-l: 62.7 ps).
+- Clock-pin slew: the worst of 10,882 clock pins at 50.8 ps at TT against 60 (signoff-t; route-m 61.0). Leaf
+  buffers stand in the middle of their registers, far-sink buffers are BUFx4, and the route stage holds every
+  clock cell in place through its repair rounds, so the tree that the detailed router builds is the one
+  judged at the tree stage (runs/route-t.rst).
+- Insertion delay: 341.5 ps to the latest core register at SS against 350 and 294.7 ps through the divider
+  against 420 (`make check-insertion`, route-t; route-m 362.0). Register-enable gates whose registers come
+  past the 340 ps ceiling take their clock one level up the ungated tree.
+- Skew at port registers: 44.6 ps against 55.6 (signoff-t), with the L2 link's clock gates on a branch of
+  their own from the root cluster and wide gates balanced branch by branch (runs/tree-e.rst).
+- The ECO on the routed database (`make eco`): clock pins over their targets (nothing to do on route-t),
+  setup by SLVT swaps and then by later capture clocks, hold by delay cells. Its incremental detailed routes
+  run without the tree's non-default rules and retry a DRT-1231 stop (route-tx routed the hold repair with no
+  violation).
 - Data-pin slew, load and fanout at every corner: repair at global route keeps 35% of each limit in hand and
   runs again after the setup rounds (route-k: 27 pins over at SS).
 - Hold at scan inputs: the chains are stitched again by clock branch after the tree, and hold is repaired with
   the kit's delay cells before routing.
 - Every port is buffered, `scan_in[0]` included.
-- Idle power: 13.6% of the workload's standard-cell power at TT (limit 15%).
-- The hand-off views (`make views`): GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF and SDC, with the
-  committed LEF, models and SDC held to the rebuilt ones by sign-off, each model within 2.0 ps of the block at
-  its ports, and power and drop reports by unit and edge.
+- Idle power: 13.9% of the workload's standard-cell power at TT (limit 15%, route-t).
+- The hand-off views (`make views`): GDS, LEF abstract, late and early Liberty at SS and FF (the earliest
+  clock-to-output in the early models, read with `read_liberty -min`), netlists, SPEF and SDC, with the
+  committed LEF, models and SDC held to the rebuilt ones by sign-off and each model within 2.0 ps of the block
+  at its ports in both its early and its late arcs. `make power-report` and `make macro-power` report power by
+  unit and edge, and each macro against the specification's figure, from a sign-off run.
 - Own checks, each seen to fail on a damaged input: scan shift, four-state resets, idle power, GDS layers,
   strap shares, SLVT share, outline, the floorplan (the stacking gap among its rules), the LEF abstract and the
   models against the block.
 
 Open (each failure of sign-off is a row of signoff/pending):
 
-- Static IR drop: at the corrected macro power (the kit's models alone), 6.8%/7.6% on route-m's grid (route-p)
-  and 5.6%/5.5% on the current grid (route-q, fed at every pin, M6 at 14.2% and M7 at 25.0% of their tracks),
-  by `signoff run --only power,ir` on each final database before any ECO (runs/route-q.rst). 3% would need 2.6
-  times the M7 metal (runs/grid-c.rst), so the requirements conflict here. The flow at HEAD (grid, route stage,
-  feed points, early models) has been built only to the final stage (route-q), not through make signoff; the
-  figures elsewhere in this README come from route-m (f95b911).
-- Clock-pin slew: 3 of 10,882 clock pins at up to 61.0 ps at TT against 60 (route-m; route-l 14 at 91.2).
-  They are registers of pipe 0's S2 address at the far end of one leaf net whose buffer stands 10 to 24 um
-  from all its loads, outside its cluster (runs/tree-g.rst). Attempts: far sinks judged on the placement
-  estimate (route-l) and on the clock nets' global route (route-m); the far-sink pass repeated, with late
-  far-sink buffers fed one level up (tree-f, worse); leaf buffers moved to the middle of their registers with
-  BUFx4 far-sink buffers (tree-g, built as route-o on branch tree-o). route-o read 50.0 ps at SS at global
-  route against route-m's 65.5, but its route stage's incremental routes raised that to 101.8 ps, and its
-  final database has two registers at up to 93.7 ps at TT in sign-off's clocks check (runs/route-o.rst): the clock nets need protecting from
-  those incremental routes before that tree can be judged.
-- Insertion delay: 362.0 ps to the latest core register at SS against 350 (`make check-insertion`, route-m),
-  nine valid and dirty registers of one cache set behind a far-sink buffer. route-o meets it (343.7 ps, the
-  same check), but misses hold at FF by 9.3 ps on four register paths in sign-off's slack check and breaks the
-  clock-pin slew as above, so route-m stays the reference database and route-o is recorded as an attempt.
-- An M1/M2 VSS rail in the top row under the tag copies is fed only along the rails, since the M5 stripes stop
-  short of it (found in grid-b); the grid needs a fix there.
+- Setup: 30.0 ps short at SS on 20 paths into the store-address pipe's flush registers (signoff-t). Every
+  cell on them is SLVT at its largest drive, the wires are long, and the capture registers are clocked 30 ps
+  before the launching ones. The ECO's setup step clocks those registers later by five BUFx2 on their leaf
+  nets; on route-tx it met setup at +0.44 ps on the flow's extraction, but route-tx has not been through
+  sign-off at this commit.
+- Hold: 4.8 ps short at FF on 5 paths (signoff-t). route-t's hold repair placed 30 delay cells but its
+  incremental detailed route ended with 1,643 spacing violations on the tree's non-default-rule nets, so the
+  database was not written. Without those rules the same repair routed clean on route-tx (flow's hold figure
+  -2.65 ps afterwards, not yet judged by sign-off).
+- Static IR drop: 5.45% on VDD and 5.39% on VSS against 3% (signoff-t), fed at every supply pin, at the kit's
+  macro power (66.10 mW). The drop lies along the straps at their shares (M6 14.2%, M7 25.0%). 3% would need
+  about 2.6 times the M7 metal, about 66% of its tracks (runs/grid-c.rst), so the requirements conflict here.
+  Three attempts are recorded: route-m's grid fed at the M7 ends (12.6% at the old macro power, 6.8%/7.6% at the
+  corrected one), the grid at its shares fed at every pin (route-q 5.6%/5.5%), and the same on route-t.
+- Release 1.1 has not been made: it needs one clean-checkout `make signoff` of its commit and a `--release` run
+  on that database.
 - CI takes over 30 minutes against its aim of 20, most of it in the first timing-driven iteration of global
   placement (see Use).
 - Flat timing across a hierarchy does not apply: the block is one level.
@@ -152,8 +162,8 @@ input of a flow stage.
 
 A second clean clone, of the release commit itself, ran `make signoff` without a stop on a later machine
 (clean-v1). It repeated route-l through the ECO, 524 swaps included, and then the machine was replaced, which
-ended the run before its views and sign-off step; it has no verdict of its own. Run route-m (Targets and
-results) is the first `make signoff` that ran from an empty build folder to its verdict without a stop.
+ended the run before its views and sign-off step; it has no verdict of its own. Run route-m is the first
+`make signoff` that ran from an empty build folder to its verdict without a stop.
 
 | run | commit | verdict |
 |---|---|---|
@@ -162,11 +172,10 @@ results) is the first `make signoff` that ran from an empty build folder to its 
 | release-y, `signoff run signoff/lsu.toml --release` | 8b99a65 | SIGNOFF FAIL: 28 checks pass; ir, slack and clocks fail, each on a row of signoff/pending; frozen, antenna and levels have nothing to judge |
 | release-m, `signoff run signoff/lsu.toml --release` on route-m's database (after the release) | 1f24c13 | SIGNOFF FAIL: 29 checks pass; ir and clocks (the clock-pin slew) fail, each on a row of signoff/pending |
 
-Nothing is signed off, since only SIGNOFF PASS would be. What passes and what stays open, with each figure,
-is in the table of targets above and under Status. The static IR drop is held by the requirements' own
-figures (3% fed from the M7 ends needs more strap pairs than M7 has tracks). Run route-m, on the flow after
-the release, meets the port skew and hold that release 1.0 missed, and leaves the clock slew (three pins at
-61.0 ps) and the insertion delay open.
+Nothing is signed off, since only SIGNOFF PASS would be. Release 1.0's own figures are in runs/route-l.rst.
+Run route-m, on the flow after the release, met the port skew and hold that release 1.0 missed, and left the
+clock slew (three pins at 61.0 ps) and the insertion delay (362.0 ps) open, which route-t (Targets and
+results) meets.
 
 ## Tools
 
@@ -194,8 +203,9 @@ cheaper or placed elsewhere.
 | `make bench` | the twelve testbench runs in Verilator |
 | `make place` | synthesis and the flow through detailed placement, with the layout picture |
 | `make cts`, `make route`, `make final` | the clock tree, the global and detailed route, and the final database with its GDS and picture |
-| `make eco` | the ECO on the routed database: data-path cells on failing setup paths and drivers of pins over their slew limit swapped to SLVT (the clock network kept, swaps that break hold taken back), and cells on input paths that miss hold against sign-off's reference register swapped to RVT, applied to the final database, whose GDS is streamed again |
+| `make eco` | the ECO on the routed database, each step in a session of its own: clock pins over 57 ps at TT or later than 346 ps at SS mended by moving, sizing or re-hanging their leaf driver (flow/eco_clock.tcl); data-path cells on failing setup paths swapped to SLVT and input paths that miss hold against sign-off's reference swapped to RVT (flow/eco.tcl); registers still short of setup clocked later by buffers on their leaf net, then hold repaired with delay cells (flow/eco_repair.tcl); the GDS streamed again. `make eco-clock`, `make eco-setup` and `make eco-hold` run one step |
 | `make views` | the hand-off views (GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF, SDC, power reports), checked against the block; `make views-update` copies the committed ones |
 | `make pictures`, `make images` | the floorplan, clock-tree and congestion pictures, and their copies in doc/images |
 | `make own-checks` | the project's own checks: `check-scan`, `four-state`, `check-idle`, `check-gds`, `check-straps`, `check-slvt`, `check-outline`, `check-insertion`; `make idle-ss` reports the idle ratio at SS too |
-| `make signoff` | everything from the sources to the GDS and views, then `signoff run` and the own checks (hours) |
+| `make signoff` | everything from the sources to the GDS and views (both corners' sessions side by side), then `signoff run` beside the own checks, then `make power-report` (hours) |
+| `make macro-power` | each macro's power in the last sign-off run against the specification's figure |
