@@ -1136,6 +1136,14 @@ figure.
 The macros draw about 51 mW. Run route-q drew 66.99 mW at SS in the workload,
 106.3 mA a rail, so the standard cells draw about 16 mW.
 
+In sign-off's power of run route-t (signoff-t, 66.10 mW at SS in the busy
+window), ``make macro-power`` gives 2.550 to 2.637 mW for each fakeram_256x64,
+2.553 and 2.555 mW for the two fakeram7_64x256, and 2.550 mW for each
+fakeram7_256x32. No macro draws less than the specification's figure. The
+macros' clocks are not gated, so an idle macro draws the same per-edge energy
+as a busy one, and the predictor copies draw 2.1 times the specification's
+1.2 mW.
+
 A rail's M7 straps are fed at both ends. With the load spread evenly along them,
 the drop at mid-height is *IR*/8, where *R* is the end-to-end resistance of the
 rail's straps in parallel. One 0.544 um strap over the 214.11 um die height has

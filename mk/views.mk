@@ -1,6 +1,6 @@
 VIEWS := $(FLOW_BUILD)/views
 VIEWS_CHECKED ?= views
-VIEWS_RUN ?= route-m
+VIEWS_RUN ?= route-t
 COMPARE_CORNERS ?= ss ff
 COMMITTED_VIEWS := lsu.lef lsu_ss.lib lsu_ss_early.lib lsu_ff.lib lsu_ff_early.lib lsu_func.sdc lsu_shift.sdc
 

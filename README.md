@@ -53,7 +53,7 @@ typical-only timing model, so paths through them are estimates in every timing f
 | load plus store commit throughput | at least 2,000 per 1,000 cycles | 2,000 | bench `+test=workload`, signoff-t |
 | isolated narrow stores (a limit of the unmasked macros) | reported | 500 per 1,000 cycles | bench `+test=workload`, signoff-t |
 | coverage | 90% of lines and branches | 99.7% / 99.4% | signoff-t |
-| idle standard-cell power over 1,000 idle cycles, judged at TT | at most 15% of the workload's | 13.9% (2.160 of 15.533 mW, extracted parasitics) | route-t, `make check-idle` |
+| idle standard-cell power over 1,000 idle cycles, judged at TT | at most 15% of the workload's | 13.9% at TT (2.160 of 15.533 mW, extracted parasitics); at SS, not judged, the same windows give 26.1% (3.853 of 14.755 mW), where leakage at 100 C dominates the idle window | route-t, `make check-idle`, `make idle-ss` |
 | SLVT share of instances | at most 32% | 13.2% (10,345 of 78,558) | route-t, `make check-slvt` |
 | static IR drop per rail | 3% | fails: 5.45% on VDD (34.4 mV), 5.39% on VSS, fed at all 164 supply pins of each net, at the kit's macro power (66.10 mW in all) | signoff-t |
 | M6 / M7 strap track share | at most 15% / 25% | 14.2% / 25.0% | route-t, `make check-straps` |
