@@ -254,6 +254,15 @@ table.
      - 0
      - 0
      - 26,681
+   * - route-tx
+     - d93d2ef
+     - final after the ECO's capture clocks and hold repair (sign-off's slack check)
+     - +0.44
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 26,681
 
 Sign-off checks that decided something are recorded too: mutants-baseline (the
 mutant check's baseline failing on the flattened RTL, and its fix). grid-a

@@ -292,3 +292,47 @@ files' checksums by hand after their changes, so that make did not rebuild
 the tree and route stages: the tree stage's rebuild gave the same cts.odb byte
 for byte, and the routed repair that changed is not called by the route,
 detail or final stages (none of their logs has a DRT-1231).
+
+Sign-off of route-tx (signoff-tx)
+=================================
+
+route-tx then ran the ECO's setup step, which put five BUFx2 ahead of the 20
+flush registers on their three leaf nets (12 registers behind two buffers, 6
+behind two, 2 behind one), and the hold step again, which added 3 more delay
+cells. Both incremental routes ended with no violation and no DRT-1231:
+
+.. code-block:: text
+
+   eco_repair: clknet_2_1__leaf__067285_, 12 registers short by up to 30.0 ps, 2 buffers
+   eco_repair: clknet_2_2__leaf__067285_, 6 registers short by up to 20.7 ps, 2 buffers
+   eco_repair: clknet_2_3__leaf__067285_, 2 registers short by up to 5.6 ps, 1 buffers
+   routed: 0 violations after detailed routing
+   worst slack max 0.44
+   worst slack min -2.65
+
+The flow's closing hold figure (-2.65 ps) includes the extra uncertainty that
+the flow adds to paths from ``clk_axi`` to ``clk`` with both corners loaded;
+sign-off, one corner at a time, reads hold met. The routed repair's line
+"0 nets to route again" counts only nets that still had wires when it looked,
+and the nets that the resizer's edits changed had none by then, so the count
+reads low; the router routed them.
+
+``make views`` (both sessions side by side), ``make views-update``, then
+``signoff run signoff/lsu.toml --record`` beside ``make -k own-checks``:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 988 s
+   PASS  clocks       13 of 13 items passed, 2110 s
+   OPEN  ir           0 of 2 items passed, 2167 s
+           fail drop/VDD: 5.453 % (at most 3), 34.4 mV at clkbuf_0__067208_ (135.162, 90.99)
+           fail drop/VSS: 5.3921 % (at most 3), 34 mV at clkbuf_0__067208_ (135.162, 91.26)
+   PASS  faults       11 of 11 items passed, 531 s
+   SIGNOFF OPEN lsu (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, levels, record
+
+Setup is +0.44 ps at SS, hold +5.2 ps at FF, the clock-pin slew 50.8 ps at TT
+and the port skew 44.4 ps. The own checks all passed (insertion 341.6 ps,
+idle 13.9% at TT, SLVT 13.2%, scan, GDS layers, straps, outline).
+
+Not run on route-tx: ``--release`` and a clean-checkout ``make signoff``. The
+committed views and runs/signoff.csv come from route-tx.

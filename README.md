@@ -15,16 +15,16 @@ half's pair facing a 20 um channel, the tag copies at the north edge of the west
 copies near the west edge. doc/images/clock.png shows route-t's clock tree and congestion.png the global
 router's map.
 
-**The block is not signed off.** Run route-t is the flow of commit 309729c, built with `make final` and
-the ECO's first steps in a clone whose build folder took route-r's placed database (route-r is a clean clone
-of 144afb6 stopped in its route stage; runs/route-t.rst). Its sign-off (signoff-t, `signoff run
-signoff/lsu.toml --record` on the database after the ECO's cell swaps) ends SIGNOFF OPEN: 28 checks pass,
-and two fail, each on a row of signoff/pending. Setup misses by 30.0 ps at SS on 20 paths into the
-store-address pipe's flush registers, and hold by 4.8 ps at FF on 5 paths, because the ECO's later capture
-clocks and hold repair could not be routed on route-t (see Status). The static IR drop is 5.45% against 3%.
-The clocks check passes for the first time: every clock pin at or under 50.8 ps at TT and the port registers
-within 44.6 ps of the mean. `make check-insertion` passes at 341.5 ps against 350. Release 1.0 (commit
-4ad1ad0, run route-l) is described below. No release 1.1 has been made yet.
+**The block is not signed off.** Run route-tx is the flow of commit 309729c: route-t's tree-stage changes
+and the ECO's routed repairs (route-t was its first build, and route-tx a copy of route-t's build after the
+ECO's cell swaps on which the later capture clocks and the hold repair were routed; runs/route-t.rst). It was
+built with `make final` and the ECO's steps in a clone whose build folder took route-r's placed database
+(route-r is a clean clone of 144afb6), not by one clean-checkout `make signoff`. Its sign-off (signoff-tx,
+`signoff run signoff/lsu.toml --record`) ends SIGNOFF OPEN: 29 checks pass and only the static IR drop
+fails, on its row of signoff/pending (5.45% against 3%). Setup and hold are met at every corner in both modes,
+every clock pin is at or under 50.8 ps at TT, the port registers are within 44.4 ps of the
+mean, and `make check-insertion` passes at 341.6 ps against 350. Release 1.0 (commit 4ad1ad0, run route-l) is
+described below. No release 1.1 has been made yet.
 
 The folder doc/ holds the specification, the interface (every port and register), the integration notes,
 the design review and the model-checking record. The folder runs/ holds the table of flow runs and a
@@ -32,36 +32,37 @@ record of each run that decided something, and views/ the committed hand-off vie
 
 ## Targets and results
 
-The routed figures come from run route-t: the frozen RTL of commit d93d2ef and the flow of commit 309729c,
+The routed figures come from run route-tx: the frozen RTL of commit d93d2ef and the flow of commit 309729c,
 whose tree stage moves leaf buffers to the middle of their registers and hangs late register-enable gates one
-level up (runs/route-t.rst). Sign-off's figures come from signoff-t, `signoff run signoff/lsu.toml --record`
-on route-t's database after the ECO's cell swaps (its figures are in runs/signoff.csv), and the project's own
-checks ran beside it on the same database. This is not a clean-checkout `make signoff`. The macros have a
-typical-only timing model, so paths through them are estimates in every timing figure.
+level up, and whose ECO clocks short capture registers later and repairs hold on the routed database
+(runs/route-t.rst). Sign-off's figures come from signoff-tx, `signoff run signoff/lsu.toml --record` on
+route-tx's final database (its figures are in runs/signoff.csv), and the project's own checks ran beside it on
+the same database. This is not a clean-checkout `make signoff`. The macros have a typical-only timing model, so
+paths through them are estimates in every timing figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, no negative slack | fails at SS: -30.0 ps in `func` on 20 paths into `sta_pipe.flush_pc_index` and `flush_rob_tag`; +67.6 ps at TT, +92.7 ps at FF (route-m: +0.05 ps at SS) | signoff-t |
-| hold at SS, TT and FF, 8 ps uncertainty | no negative slack | fails at FF: -4.8 ps on 5 paths in both modes (`pipe0.s4_size` to `s5_size`); +11.3 ps at SS, +6.9 ps at TT | signoff-t |
-| insertion delay, core / through the divider | 350 / 420 ps | met: latest core register 341.5 ps (min 248.9, mean 285.9), divided clock latest 294.7 ps, at SS with extracted parasitics (route-m: 362.0) | route-t, `make check-insertion` |
-| skew at port registers | 5% of the period (55.6 ps) | met: 44.6 ps from the mean (route-m: 32.7) | signoff-t |
-| clock-pin slew at TT | 60 ps | met: 50.8 ps at the worst of 10,882 clock pins (route-m: 3 pins at 61.0) | signoff-t |
-| data-pin slew, load and fanout | Liberty's limits (320 ps) | met at every corner, every port buffered | signoff-t |
-| routing | no violation | no violation: the router ends with none and sign-off's routing check finds none | route-t, signoff-t |
-| GDS, DRC and LVS | clean | sign-off's drc and lvs pass (fakeram macros as black boxes) | signoff-t |
-| dual-load throughput | at least 2,000 loads per 1,000 cycles | 2,000 | bench `+test=workload`, signoff-t |
-| load plus store commit throughput | at least 2,000 per 1,000 cycles | 2,000 | bench `+test=workload`, signoff-t |
-| isolated narrow stores (a limit of the unmasked macros) | reported | 500 per 1,000 cycles | bench `+test=workload`, signoff-t |
-| coverage | 90% of lines and branches | 99.7% / 99.4% | signoff-t |
-| idle standard-cell power over 1,000 idle cycles, judged at TT | at most 15% of the workload's | 13.9% at TT (2.160 of 15.533 mW, extracted parasitics); at SS, not judged, the same windows give 26.1% (3.853 of 14.755 mW), where leakage at 100 C dominates the idle window | route-t, `make check-idle`, `make idle-ss` |
-| SLVT share of instances | at most 32% | 13.2% (10,345 of 78,558) | route-t, `make check-slvt` |
-| static IR drop per rail | 3% | fails: 5.45% on VDD (34.4 mV), 5.39% on VSS, fed at all 164 supply pins of each net, at the kit's macro power (66.10 mW in all) | signoff-t |
-| M6 / M7 strap track share | at most 15% / 25% | 14.2% / 25.0% | route-t, `make check-straps` |
-| outline and starting utilization | 1.2:1 at 48%, die at most 55,600 um2 | 1.2000:1, 48.42%, 256.932 x 214.110 um (55,012 um2) | route-t, `make check-outline`, signoff-t |
-| scan | 12 chains | 12 chains of 906 or 907 flip-flops; 1,035 shifts through every chain pass on the final netlist | route-t, `make check-scan` |
-| hand-off views | built and held to the committed ones | LEF, late and early Liberty at SS and FF and both SDC files match (sign-off's rebuilt); each model within 2.0 ps of the block at its ports, early and late arcs | signoff-t, route-t `make compare-views` |
-| size | reported (the requirements' 50,000 cells was an estimate) | 71,248 cells from synthesis at `SQ_DEPTH` 16 as sign-off counts them; 78,558 placed cells in the final database | signoff-t |
-| no shape on M8, M9, V7, V8 | none | none among 1,151,937 shapes of the final GDS | route-t, `make check-gds` |
+| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, no negative slack | met at every corner in both modes: +0.44 ps at SS, +67.7 ps at TT, +92.8 ps at FF in `func` (route-t after the cell swaps alone: -30.0 ps at SS) | signoff-tx |
+| hold at SS, TT and FF, 8 ps uncertainty | no negative slack | met at every corner in both modes: +11.0 ps at SS, +12.8 ps at TT, +5.2 ps at FF in `func`; +11.0, +12.8 and +5.2 ps in `shift` (route-t: -4.8 ps at FF) | signoff-tx |
+| insertion delay, core / through the divider | 350 / 420 ps | met: latest core register 341.6 ps (min 249.6, mean 286.0), divided clock latest 294.6 ps, at SS with extracted parasitics (route-m: 362.0) | route-tx, `make check-insertion` |
+| skew at port registers | 5% of the period (55.6 ps) | met: 44.4 ps from the mean (route-m: 32.7) | signoff-tx |
+| clock-pin slew at TT | 60 ps | met: 50.8 ps at the worst of 10,882 clock pins (route-m: 3 pins at 61.0) | signoff-tx |
+| data-pin slew, load and fanout | Liberty's limits (320 ps) | met at every corner, every port buffered | signoff-tx |
+| routing | no violation | no violation: the router ends with none and sign-off's routing check finds none | route-tx, signoff-tx |
+| GDS, DRC and LVS | clean | sign-off's drc and lvs pass (fakeram macros as black boxes) | signoff-tx |
+| dual-load throughput | at least 2,000 loads per 1,000 cycles | 2,000 | bench `+test=workload`, signoff-tx |
+| load plus store commit throughput | at least 2,000 per 1,000 cycles | 2,000 | bench `+test=workload`, signoff-tx |
+| isolated narrow stores (a limit of the unmasked macros) | reported | 500 per 1,000 cycles | bench `+test=workload`, signoff-tx |
+| coverage | 90% of lines and branches | 99.7% / 99.4% | signoff-tx |
+| idle standard-cell power over 1,000 idle cycles, judged at TT | at most 15% of the workload's | 13.9% at TT (2.160 of 15.539 mW, extracted parasitics); at SS, not judged, the same windows give 26.1% on route-t, where leakage at 100 C dominates the idle window | route-tx `make check-idle`, route-t `make idle-ss` |
+| SLVT share of instances | at most 32% | 13.2% (10,350 of 78,596) | route-tx, `make check-slvt` |
+| static IR drop per rail | 3% | fails: 5.45% on VDD (34.4 mV), 5.39% on VSS, fed at all 164 supply pins of each net, at the kit's macro power (66.11 mW in all) | signoff-tx |
+| M6 / M7 strap track share | at most 15% / 25% | 14.2% / 25.0% | route-tx, `make check-straps` |
+| outline and starting utilization | 1.2:1 at 48%, die at most 55,600 um2 | 1.2000:1, 48.42%, 256.932 x 214.110 um (55,012 um2) | route-tx, `make check-outline`, signoff-tx |
+| scan | 12 chains | 12 chains of 906 or 907 flip-flops; 1,035 shifts through every chain pass on the final netlist | route-tx, `make check-scan` |
+| hand-off views | built and held to the committed ones | LEF, late and early Liberty at SS and FF and both SDC files match (sign-off's rebuilt); each model within 2.0 ps of the block at its ports, early and late arcs | signoff-tx, route-tx `make compare-views` |
+| size | reported (the requirements' 50,000 cells was an estimate) | 71,248 cells from synthesis at `SQ_DEPTH` 16 as sign-off counts them; 78,596 placed cells in the final database | signoff-tx |
+| no shape on M8, M9, V7, V8 | none | none among 1,152,174 shapes of the final GDS | route-tx, `make check-gds` |
 
 ## Pictures
 
@@ -96,25 +97,27 @@ Closed:
   (runs/make-stamps.rst). It repeats exactly at its pinned thread counts: route-m's clean build on a new machine
   gave every figure of its first build. The flow at HEAD has not yet run as one clean `make signoff`.
 - Routing: no violation. The stacked data macros stand 0.576 um apart.
-- Clock-pin slew: the worst of 10,882 clock pins at 50.8 ps at TT against 60 (signoff-t; route-m 61.0). Leaf
+- Setup and hold at every corner in both modes (signoff-tx). The ECO swaps data-path cells to SLVT, clocks
+  the registers still short of setup later (five BUFx2 ahead of 20 flush registers of the store-address pipe,
+  which were short by up to 30.0 ps), and repairs hold with delay cells on the routed database.
+- Clock-pin slew: the worst of 10,882 clock pins at 50.8 ps at TT against 60 (signoff-tx; route-m 61.0). Leaf
   buffers stand in the middle of their registers, far-sink buffers are BUFx4, and the route stage holds every
   clock cell in place through its repair rounds, so the tree that the detailed router builds is the one
   judged at the tree stage (runs/route-t.rst).
-- Insertion delay: 341.5 ps to the latest core register at SS against 350 and 294.7 ps through the divider
-  against 420 (`make check-insertion`, route-t; route-m 362.0). Register-enable gates whose registers come
+- Insertion delay: 341.6 ps to the latest core register at SS against 350 and 294.6 ps through the divider
+  against 420 (`make check-insertion`, route-tx; route-m 362.0). Register-enable gates whose registers come
   past the 340 ps ceiling take their clock one level up the ungated tree.
-- Skew at port registers: 44.6 ps against 55.6 (signoff-t), with the L2 link's clock gates on a branch of
+- Skew at port registers: 44.4 ps against 55.6 (signoff-tx), with the L2 link's clock gates on a branch of
   their own from the root cluster and wide gates balanced branch by branch (runs/tree-e.rst).
 - The ECO on the routed database (`make eco`): clock pins over their targets (nothing to do on route-t),
   setup by SLVT swaps and then by later capture clocks, hold by delay cells. Its incremental detailed routes
-  run without the tree's non-default rules and retry a DRT-1231 stop (route-tx routed the hold repair with no
-  violation).
+  run without the tree's non-default rules and retry a DRT-1231 stop (route-tx routed both with no violation).
 - Data-pin slew, load and fanout at every corner: repair at global route keeps 35% of each limit in hand and
   runs again after the setup rounds (route-k: 27 pins over at SS).
 - Hold at scan inputs: the chains are stitched again by clock branch after the tree, and hold is repaired with
   the kit's delay cells before routing.
 - Every port is buffered, `scan_in[0]` included.
-- Idle power: 13.9% of the workload's standard-cell power at TT (limit 15%, route-t).
+- Idle power: 13.9% of the workload's standard-cell power at TT (limit 15%, route-tx).
 - The hand-off views (`make views`): GDS, LEF abstract, late and early Liberty at SS and FF (the earliest
   clock-to-output in the early models, read with `read_liberty -min`), netlists, SPEF and SDC, with the
   committed LEF, models and SDC held to the rebuilt ones by sign-off and each model within 2.0 ps of the block
@@ -126,20 +129,14 @@ Closed:
 
 Open (each failure of sign-off is a row of signoff/pending):
 
-- Setup: 30.0 ps short at SS on 20 paths into the store-address pipe's flush registers (signoff-t). Every
-  cell on them is SLVT at its largest drive, the wires are long, and the capture registers are clocked 30 ps
-  before the launching ones. The ECO's setup step clocks those registers later by five BUFx2 on their leaf
-  nets; on route-tx it met setup at +0.44 ps on the flow's extraction, but route-tx has not been through
-  sign-off at this commit.
-- Hold: 4.8 ps short at FF on 5 paths (signoff-t). route-t's hold repair placed 30 delay cells but its
-  incremental detailed route ended with 1,643 spacing violations on the tree's non-default-rule nets, so the
-  database was not written. Without those rules the same repair routed clean on route-tx (flow's hold figure
-  -2.65 ps afterwards, not yet judged by sign-off).
-- Static IR drop: 5.45% on VDD and 5.39% on VSS against 3% (signoff-t), fed at every supply pin, at the kit's
-  macro power (66.10 mW). The drop lies along the straps at their shares (M6 14.2%, M7 25.0%). 3% would need
+- Static IR drop: 5.45% on VDD and 5.39% on VSS against 3% (signoff-tx, and the same on signoff-t), fed at every
+  supply pin, at the kit's macro power (66.11 mW). The drop lies along the straps at their shares (M6 14.2%, M7 25.0%). 3% would need
   about 2.6 times the M7 metal, about 66% of its tracks (runs/grid-c.rst), so the requirements conflict here.
   Three attempts are recorded: route-m's grid fed at the M7 ends (12.6% at the old macro power, 6.8%/7.6% at the
-  corrected one), the grid at its shares fed at every pin (route-q 5.6%/5.5%), and the same on route-t.
+  corrected one), the grid at its shares fed at every pin (route-q 5.6%/5.5%), and the same on route-t and route-tx.
+- The clock ECO's candidates that hang a late register on a nearby leaf net or lift a gate one level ran only
+  on placement estimates of a tree database. On route-t it had no clock pin to mend, so none of its edits has
+  been routed and judged.
 - Release 1.1 has not been made: it needs one clean-checkout `make signoff` of its commit and a `--release` run
   on that database.
 - CI takes over 30 minutes against its aim of 20, most of it in the first timing-driven iteration of global
