@@ -262,7 +262,7 @@ table.
      - +5.2
      - 0
      - 0
-     - 26,681
+     - not read
 
 Sign-off checks that decided something are recorded too: mutants-baseline (the
 mutant check's baseline failing on the flattened RTL, and its fix). grid-a
