@@ -336,3 +336,55 @@ idle 13.9% at TT, SLVT 13.2%, scan, GDS layers, straps, outline).
 
 Not run on route-tx: ``--release`` and a clean-checkout ``make signoff``. The
 committed views and runs/signoff.csv come from route-tx.
+
+Stage times
+===========
+
+From the dates of the build logs, at the pinned thread counts. Two builds
+shared the machine until 17:05, and route-t's and route-tx's sign-off runs
+overlapped from 20:51 to 21:10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - from
+     - to
+   * - synthesis to placement (route-r)
+     - 15:05
+     - 15:32
+   * - tree (route-t)
+     - 16:09
+     - 16:16
+   * - global route and repairs
+     - 16:16
+     - 17:03
+   * - detailed route
+     - 17:05
+     - 17:43
+   * - final stage and picture
+     - 17:43
+     - 17:47
+   * - clock ECO, cell swaps
+     - 17:47
+     - 17:52
+   * - hold step (route-tx)
+     - 19:47
+     - 20:03
+   * - setup step (route-tx)
+     - 20:05
+     - 20:19
+   * - hold step again (route-tx)
+     - 20:20
+     - 20:35
+   * - GDS and views, both corners side by side
+     - 20:36
+     - 20:50
+   * - sign-off beside the own checks
+     - 20:51
+     - 21:44
+
+Added up, one clean ``make signoff`` of this flow would take about four hours
+(27 + 7 + 47 + 38 + 4 + 5 + 45 + 14 + 53 minutes), against route-m's 431
+minutes with the views stage's own power run. That is an estimate from these
+stages, not a measured run.
