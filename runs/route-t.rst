@@ -385,6 +385,7 @@ overlapped from 20:51 to 21:10.
      - 21:44
 
 Added up, one clean ``make signoff`` of this flow would take about four hours
-(27 + 7 + 47 + 38 + 4 + 5 + 45 + 14 + 53 minutes), against route-m's 431
-minutes with the views stage's own power run. That is an estimate from these
+(27 + 7 + 47 + 38 + 4 + 5 + 45 + 14 + 53 minutes), against the 431 minutes
+of the clean ``make signoff`` of 3fa0606, whose views stage still ran its own
+power and drop. That is an estimate from these
 stages, not a measured run.
