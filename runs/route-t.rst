@@ -334,7 +334,11 @@ Setup is +0.44 ps at SS, hold +5.2 ps at FF, the clock-pin slew 50.8 ps at TT
 and the port skew 44.4 ps. The own checks all passed (insertion 341.6 ps,
 idle 13.9% at TT, SLVT 13.2%, scan, GDS layers, straps, outline).
 
-Not run on route-tx: ``--release`` and a clean-checkout ``make signoff``. The
+The steps ran by hand in the order hold, setup, hold, since the hold step was
+tried first. ``make eco`` runs setup before hold, so ``make eco`` on route-t's
+final database would not repeat route-tx exactly; that order has not been run.
+
+Not run on route-tx: a clean-checkout ``make signoff``. The
 committed views and runs/signoff.csv come from route-tx.
 
 Stage times
