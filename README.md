@@ -18,8 +18,9 @@ router's map.
 **The block is not signed off.** Run route-tx is the flow of commit 309729c: route-t's tree-stage changes
 and the ECO's routed repairs (route-t was its first build, and route-tx a copy of route-t's build after the
 ECO's cell swaps on which the later capture clocks and the hold repair were routed; runs/route-t.rst). It was
-built with `make final` and the ECO's steps in a clone whose build folder took route-r's placed database
-(route-r is a clean clone of 144afb6), not by one clean-checkout `make signoff`. Its sign-off (signoff-tx,
+built with `make final` and the ECO's steps by hand (hold, setup, hold, where `make eco` runs setup then hold)
+in a clone whose build folder took route-r's placed database (route-r is a clean clone of 144afb6), not by
+one clean-checkout `make signoff`. Its sign-off (signoff-tx,
 `signoff run signoff/lsu.toml --record`) ends SIGNOFF OPEN: 29 checks pass and only the static IR drop
 fails, on its row of signoff/pending (5.45% against 3%). Setup and hold are met at every corner in both modes,
 every clock pin is at or under 50.8 ps at TT, the port registers are within 44.4 ps of the
