@@ -334,6 +334,18 @@ Setup is +0.44 ps at SS, hold +5.2 ps at FF, the clock-pin slew 50.8 ps at TT
 and the port skew 44.4 ps. The own checks all passed (insertion 341.6 ps,
 idle 13.9% at TT, SLVT 13.2%, scan, GDS layers, straps, outline).
 
+``signoff run signoff/lsu.toml --release`` on the same database (release-tx),
+recorded as it ended:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 932 s
+   PASS  slack        36 of 36 items passed, 933 s
+   PASS  clocks       13 of 13 items passed, 2169 s
+   PASS  faults       11 of 11 items passed, 580 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL lsu (not signed off): 30 passed; failed: ir; not applicable: frozen, antenna, levels
+
 The steps ran by hand in the order hold, setup, hold, since the hold step was
 tried first. ``make eco`` runs setup before hold, so ``make eco`` on route-t's
 final database would not repeat route-tx exactly; that order has not been run.

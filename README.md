@@ -22,7 +22,8 @@ built with `make final` and the ECO's steps by hand (hold, setup, hold, where `m
 in a clone whose build folder took route-r's placed database (route-r is a clean clone of 144afb6), not by
 one clean-checkout `make signoff`. Its sign-off (signoff-tx,
 `signoff run signoff/lsu.toml --record`) ends SIGNOFF OPEN: 29 checks pass and only the static IR drop
-fails, on its row of signoff/pending (5.45% against 3%). Setup and hold are met at every corner in both modes,
+fails, on its row of signoff/pending (5.45% against 3%). With the release bars on the same database
+(release-tx) the drop fails and the other 30 checks pass, the record check among them. Setup and hold are met at every corner in both modes,
 every clock pin is at or under 50.8 ps at TT, the port registers are within 44.4 ps of the
 mean, and `make check-insertion` passes at 341.6 ps against 350. Release 1.0 (commit 4ad1ad0, run route-l) is
 described below. No release 1.1 has been made yet.
