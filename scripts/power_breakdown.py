@@ -164,32 +164,31 @@ def main():
     if not arguments.limits.is_file():
         fail(f"no limits file at {arguments.limits}")
     added = tomllib.loads(arguments.limits.read_text()).get("power", {}).get("macro_mw", {})
-    if not added:
-        fail(f"{arguments.limits} gives no [power] macro_mw")
     if not arguments.lef or not all(Path(path).is_file() for path in arguments.lef):
         fail("a standard-cell LEF is missing")
     directions = read_directions(arguments.lef)
     instances = read_netlist(arguments.netlist)
+    macros = set(added) | {cell for cell, _ in instances.values() if cell.startswith("fakeram")}
 
     # every powered cell must be in the netlist, or the units come from another database
     missing = [name for name, row in rows.items() if not PHYSICAL.match(row[0]) and name not in instances]
     if missing:
         fail(f"{len(missing)} instances of the table are not in {arguments.netlist}, such as {missing[0]}")
-    unknown = sorted({cell for cell, _ in instances.values() if cell not in directions and cell not in added})
+    unknown = sorted({cell for cell, _ in instances.values() if cell not in directions and cell not in macros})
     if unknown:
         fail(f"no LEF for {', '.join(unknown[:3])}")
 
     units = {name.split(".", 1)[0] for name in instances if "." in name}
-    tree = clock_tree(instances, directions, set(added))
+    tree = clock_tree(instances, directions, macros)
     seeds = {name: name.split(".", 1)[0] for name in instances if "." in name and name not in tree}
     labels = spread_units({name: value for name, value in instances.items() if name not in tree}, directions, seeds, units)
 
     groups = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
     adder = 0.0
     for name, (cell, internal, switching, leakage) in rows.items():
-        if cell in added:
+        if cell in macros:
             group = "macros (Liberty)"
-            adder += added[cell] * 1e-3
+            adder += added.get(cell, 0.0) * 1e-3
         elif PHYSICAL.match(cell):
             group = "fill and tap cells"
         elif name in tree:
@@ -221,8 +220,9 @@ def main():
         power = leakage + internal + switching
         print(line.format(group, count, f"{leakage * 1e3:.3f}", f"{internal * 1e3:.3f}", f"{switching * 1e3:.3f}",
                           f"{power * 1e3:.3f}", f"{100 * power / total:.1f}%"))
-    print(line.format("macros (macro_mw added)", sum(groups["macros (Liberty)"][:1]), "", "", "", f"{adder * 1e3:.3f}",
-                      f"{100 * adder / total:.1f}%"))
+    if added:
+        print(line.format("macros (macro_mw added)", sum(groups["macros (Liberty)"][:1]), "", "", "", f"{adder * 1e3:.3f}",
+                          f"{100 * adder / total:.1f}%"))
     sums = [sum(groups[group][index] for group in groups) for index in range(4)]
     print(line.format("total", sums[0], f"{sums[1] * 1e3:.3f}", f"{sums[2] * 1e3:.3f}", f"{sums[3] * 1e3:.3f}",
                       f"{total * 1e3:.3f}", "100%"))
