@@ -10,20 +10,25 @@ edge. The block uses metal up to M7 only. Ports, handshakes and registers are
 specified in the interface document, and budgets and sizes in the specification.
 
 The block is not signed off. Every figure below names the run that made it, and
-the items still open are listed at the end. The figures come from the final
-database of run route-m, after its ECO, from the reports of its final stage, from
-``make views`` on that database, which also runs ``make check-idle`` and
-sign-off's power and IR checks, and from its sign-off run signoff-m. route-m is
-``make signoff``, once, from a clean clone of commit f95b911 with an empty build
-folder. It is the flow of route-l with three changes from the clock tree stage
-on. The L2 link's clock gates are driven by a branch of their own from the root
-cluster, far-sink buffers are chosen from a global route of the clock nets, and
-the hold repair before routing counts the input reference register's offset
-against sign-off. Its pins, outline, supply pins, macros and placement are those
-of route-l. The figures are printed again from a later database by ``make views
-VIEWS_RUN=<run>``, which writes ``lsu_power.rst`` and the comparison tables
-beside the views and the insertion figures to the comparison logs, and by
-``scripts/check_lef.py --table`` for the pin table.
+the one item still open is given at the end. The figures come from the final
+database of run route-tx after its ECO, from the logs of its ECO steps and of
+``make views``, ``make own-checks``, ``make power-report`` and ``make
+macro-power`` on that database, and from its sign-off run signoff-tx (``signoff
+run signoff/lsu.toml --record``). route-tx runs the frozen RTL on the flow of
+commit 309729c. It is a copy of the build of run route-t, which took the placed
+database of route-r (a clean clone of commit 144afb6) and was built with ``make
+final`` and the first steps of ``make eco``, the clock ECO and the SLVT swaps.
+On that copy the routed repairs ran by hand in the order hold, setup, hold,
+where ``make eco`` runs setup before hold. route-tx is therefore not one
+clean-checkout ``make signoff``, and no such run has been made on this flow. It
+has the grid of run route-q.
+
+On a later database the generated tables are printed again as follows. ``make
+views`` writes the comparison tables beside the views and the insertion figures
+to its comparison logs, ``make power-report VIEWS_RUN=<run>`` writes the power,
+current and drop tables to ``lsu_power.rst``, ``make macro-power
+VIEWS_RUN=<run>`` the macro table to ``macro_power.rst``, and
+``scripts/check_lef.py --table`` prints the pin table.
 
 Outline and pins
 ================
@@ -35,7 +40,7 @@ It has 1,606 signal pins and two supply pins, VDD and VSS.
 
 Signal pins are 24 nm wide and 84 nm deep, at the die edge. The table gives
 each group's span along its edge, measured from the south-west corner (run
-route-m, whose abstract is identical to route-l's).
+route-tx, whose signal pins are those of route-m).
 
 .. list-table::
    :header-rows: 1
@@ -201,45 +206,26 @@ The supply pins are the ends of the power straps where they cross the 2.7 um
 die margin. The M7 straps run vertically in VDD and VSS pairs, 0.544 um wide,
 and end in a pin shape on the north and on the south edge. The M6 straps run
 horizontally in pairs, 0.288 um wide, and end in a pin shape on the east and on
-the west edge. The committed abstract is route-m's, with 45 M7 pairs at a 5.6 um
-pitch and 20 M6 pairs at 10.8 um, 130 shapes a rail. The flow now builds the
-grid of run route-q, with 47 M7 pairs at 5.4 um and 35 M6 pairs at 6.0 um,
-164 shapes a rail, and views built from the current flow carry it.
+the west edge. The committed abstract is route-tx's, on route-q's grid, with
+47 M7 pairs at a 5.4 um pitch and 35 M6 pairs at 6.0 um, 164 shapes a rail.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 8 10 10 22 22 18
+   :widths: 8 12 12 24 24 12
 
-   * - run
-     - layer
+   * - layer
      - edges
      - shapes a rail and edge
      - VSS span (um)
      - VDD span (um)
      - *k*
-   * - route-m
-     - M7
-     - north, south
-     - 45
-     - x = 4.428 + 5.6\ *k* to 4.972 + 5.6\ *k*
-     - x = 5.044 + 5.6\ *k* to 5.588 + 5.6\ *k*
-     - 0 to 44
-   * - route-m
-     - M6
-     - east, west
-     - 20
-     - y = 4.556 + 10.8\ *k* to 4.844 + 10.8\ *k*
-     - y = 4.940 + 10.8\ *k* to 5.228 + 10.8\ *k*
-     - 0 to 19
-   * - route-q
-     - M7
+   * - M7
      - north, south
      - 47
      - x = 4.428 + 5.4\ *k* to 4.972 + 5.4\ *k*
      - x = 5.044 + 5.4\ *k* to 5.588 + 5.4\ *k*
      - 0 to 46
-   * - route-q
-     - M6
+   * - M6
      - east, west
      - 35
      - y = 4.556 + 6.0\ *k* to 4.844 + 6.0\ *k*
@@ -250,10 +236,8 @@ The die stops at M7, so the chip grid cannot contact the straps along their
 length. The chip must feed every supply pin of the block: the M7 strap ends on
 the north and south edges and the M6 strap ends on the east and west edges.
 Sign-off's drop figure assumes a source at each of them, since its
-configuration gives a feed point at every pin shape (164 a rail on route-q's
-grid). route-m's figures below were taken before those feed points existed,
-with sources at the M7 shapes alone, so its M6 shapes carry no current in
-them.
+configuration gives a feed point at every pin shape, 164 a rail. The current
+table in the power section shows how much each edge carries on route-tx.
 
 Scheduler and ROB
 =================
@@ -344,42 +328,48 @@ without derates. Macros and clock gates are left out of the counts.
    * - ``clk``
      - SS
      - 10,739
-     - 245.2
-     - 281.2
-     - 354.2
+     - 241.9
+     - 278.1
+     - 333.7
    * - ``clk_axi``
      - SS
      - 143
-     - 260.2
-     - 276.2
-     - 290.9
+     - 263.3
+     - 274.1
+     - 286.7
    * - ``clk``
      - FF
      - 10,739
-     - 154.4
-     - 182.6
-     - 252.2
+     - 154.1
+     - 180.5
+     - 224.5
    * - ``clk_axi``
      - FF
      - 143
-     - 169.4
-     - 178.7
-     - 188.0
+     - 171.1
+     - 176.4
+     - 184.0
 
-The figures are those of ``make compare-views`` on route-m, with an ideal edge
+The figures are those of ``make compare-views`` on route-tx, with an ideal edge
 at the pin. Balance the chip's tree against the mean. The specification allows
-350 ps to the core registers and 420 ps through the divider, and the latest core
-register misses it by 4.2 ps even with the ideal edge. With the BUFx4 driver of
-the constraints on ``clk``, the final stage of route-m reaches the core
-registers at 252.9 to 362.0 ps (mean 288.9 ps) at SS, 12.0 ps over, and at 158.4
-to 256.3 ps (mean 186.5 ps) at FF. ``make check-insertion``, which judges the
-limit on its own extraction of the same database, gives the same 252.9 to
-362.0 ps (mean 288.9 ps) at SS on route-m, and 267.9 to 298.7 ps (mean 283.9
-ps) through the divider (route-l: 232.5 to 357.9 ps, mean 290.1 ps). The Liberty models
-of route-m carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path``
-arcs on ``clk``, 132.2 and 392.6 ps at SS and 89.0 and 277.2 ps at FF. These
-span every clock pin, the clock gates and both edges included, so they are wider
-than the register figures above.
+350 ps to the core registers and 420 ps through the divider. With the BUFx4
+driver of the constraints on ``clk``, the final database of route-tx, as the
+last ECO step left it, reaches the core registers at 249.6 to 341.6 ps (mean
+286.0 ps) at SS, 8.4 ps inside the limit, and at 158.0 to 228.6 ps (mean 184.5
+ps) at FF. ``make check-insertion``, which judges the limits on its own
+extraction of the same database, gives the same 249.6 to 341.6 ps (mean 286.0
+ps) at SS, and 271.2 to 294.6 ps (mean 282.0 ps) through the divider, so both
+limits are met. The Liberty models of route-tx carry the tree as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``, 148.7 and
+365.3 ps at SS and 96.0 and 246.1 ps at FF. These span every clock pin, the
+clock gates and both edges included, so they are wider than the register
+figures above.
+
+Sign-off's clocks check passes on route-tx (signoff-tx). The worst of the 10,882
+register clock pins has 50.8 ps of slew at TT against the limit of 60 ps. In
+the functional mode the port registers of ``clk`` lie within 44.3 ps of the
+mean arrival at SS against 55.6 ps. Sign-off records 44.4 ps, the figure of the
+shift mode, whose limit is 500 ps.
 
 Divided clock
 -------------
@@ -425,8 +415,8 @@ clock-gating cell and disables the macros. ``scan_en`` must be held low in the
 functional mode. Each chain enters through a buffer at its ``scan_in`` pin. The
 chains were stitched after the clock tree, grouped by leaf clock net, so that
 most links join two flip-flops of one leaf buffer. Their lengths and output
-polarity on the final database of route-m are given below (``make check-scan``,
-1,035 shifts through every chain); they are the same as route-l's.
+polarity on the final database of route-tx are given below (``make check-scan``,
+1,035 shifts through every chain).
 
 .. list-table::
    :header-rows: 1
@@ -508,16 +498,18 @@ Power
 =====
 
 The workload's busy window (2,219 to 4,942 ns of the testbench's
-``+test=workload`` run) and the idle window after it (4,991 to 6,213 ns, 1,000
+``+test=workload`` run) and the idle window after it (4,991 to 6,213 ns, 1,100
 cycles without operations) give the figures below. Sign-off computes the SS
-power from its own run of the workload on the final netlist, in the power check
-that ``make views`` ran on route-m. The other columns come from the dumps of
-``make check-idle`` and OpenSTA on the same database and extracted parasitics.
-Units are the top-level instance-name prefixes. The cells that synthesis or the
-flow created at the top level, most of the combinational logic among them, are
-counted apart, and so are the clock buffers.
+power from its own run of the workload on the final netlist, in its power check
+(signoff-tx on route-tx). The other columns come from the dumps of ``make
+check-idle`` and OpenSTA on the same database and extracted parasitics. Units
+are the top-level instance-name prefixes. The cells that synthesis or the flow
+created at the top level, most of the combinational logic among them, are
+counted apart, and so are the clock buffers. ``make power-report`` prints the
+power, current and drop tables of this section and the ratio line under the
+first.
 
-.. list-table:: Power by unit, run route-m, sign-off column from its views step
+.. list-table:: Power by unit, run route-tx
    :header-rows: 1
 
    * - group
@@ -536,30 +528,30 @@ counted apart, and so are the clock buffers.
      - 0.041
    * - ``cache_state``
      - 1,496
-     - 0.097
-     - 0.097
-     - 0.050
-     - 0.072
-     - 0.015
+     - 0.114
+     - 0.114
+     - 0.065
+     - 0.076
+     - 0.018
    * - ``clock_control``
      - 33
-     - 0.067
-     - 0.067
+     - 0.068
+     - 0.068
      - 0.013
-     - 0.082
-     - 0.014
+     - 0.083
+     - 0.013
    * - ``data_array``
      - 139
-     - 0.243
-     - 0.243
-     - 0.032
-     - 0.254
-     - 0.018
+     - 0.213
+     - 0.213
+     - 0.025
+     - 0.238
+     - 0.016
    * - ``divider``
      - 2
-     - 0.007
-     - 0.007
-     - 0.007
+     - 0.006
+     - 0.006
+     - 0.006
      - 0.008
      - 0.008
    * - ``issue_control``
@@ -585,10 +577,10 @@ counted apart, and so are the clock buffers.
      - 0.011
    * - ``load_queue``
      - 2,339
-     - 0.572
-     - 0.572
-     - 0.064
-     - 0.624
+     - 0.566
+     - 0.566
+     - 0.063
+     - 0.620
      - 0.007
    * - ``mdp_control``
      - 68
@@ -599,117 +591,145 @@ counted apart, and so are the clock buffers.
      - 0.000
    * - ``miss_unit``
      - 840
-     - 0.122
-     - 0.124
-     - 0.029
+     - 0.126
+     - 0.127
+     - 0.034
      - 0.118
-     - 0.004
+     - 0.005
    * - ``pipe0``
      - 726
-     - 0.984
-     - 0.984
-     - 0.020
-     - 1.187
+     - 0.990
+     - 0.990
+     - 0.021
+     - 1.190
      - 0.003
    * - ``pipe1``
      - 726
-     - 0.510
-     - 0.510
+     - 0.516
+     - 0.516
      - 0.019
-     - 0.604
+     - 0.612
      - 0.003
    * - ``rob_interface``
      - 54
-     - 0.068
-     - 0.068
-     - 0.052
-     - 0.082
+     - 0.069
+     - 0.069
+     - 0.053
+     - 0.083
      - 0.062
    * - ``sta_pipe``
      - 421
      - 0.312
      - 0.312
-     - 0.015
-     - 0.367
+     - 0.017
+     - 0.365
      - 0.003
    * - ``store_commit``
      - 668
-     - 0.143
-     - 0.143
+     - 0.141
+     - 0.141
      - 0.019
-     - 0.152
+     - 0.151
      - 0.002
    * - ``store_queue``
      - 1,986
-     - 0.451
-     - 0.451
+     - 0.449
+     - 0.449
      - 0.055
-     - 0.489
+     - 0.486
      - 0.006
    * - cells without a unit prefix
-     - 64,640
-     - 4.758
-     - 4.732
-     - 1.152
-     - 4.832
-     - 0.304
+     - 65,152
+     - 5.034
+     - 5.011
+     - 1.257
+     - 5.082
+     - 0.331
    * - clock buffers and their dummy loads
-     - 2,871
-     - 7.167
-     - 7.167
-     - 2.345
-     - 7.567
-     - 1.750
+     - 2,637
+     - 6.148
+     - 6.148
+     - 2.167
+     - 6.478
+     - 1.685
    * - ``macros``
      - 20
-     - 51.159
+     - 51.161
      - 51.013
      - 51.003
      - 51.013
      - 51.003
-   * - specification's macro power, added by sign-off
-     - 
-     - 47.400
-     - not added
-     - not added
-     - not added
-     - not added
    * - standard cells
      - 
-     - 15.694
-     - 15.673
-     - 3.959
-     - 16.636
-     - 2.264
+     - 14.946
+     - 14.927
+     - 3.899
+     - 15.786
+     - 2.228
    * - total
      - 
-     - 114.253
-     - 66.685
-     - 54.962
-     - 67.648
-     - 53.266
+     - 66.107
+     - 65.940
+     - 54.902
+     - 66.799
+     - 53.231
 
-Idle over busy standard-cell power: SS 25.3%, TT 13.6% (run route-m).
+Idle over busy standard-cell power: SS 26.1%, TT 14.1% (run route-tx).
 
-The idle ratio is judged at TT by ``make check-idle``, which gives 13.6% on
-route-m, within the specification's 15%. At SS, where leakage at 100 C
-dominates the idle window, the same windows give a higher ratio.
+The idle ratio is judged at TT by ``make check-idle``, which reads 13.9% on
+route-tx (2.160 of 15.539 mW), within the specification's 15%. It takes
+OpenSTA's power report in a session of its own, and the table above, summed
+instance by instance in ``make power-report``'s sessions, gives 14.1% from the
+same windows. At SS, where leakage at 100 C dominates the idle window, the same
+windows give a higher ratio.
 
 The macros have typical-only Liberty views, so the macro rows are estimates. The
 totals and the IR drop below include the macros, so they are estimates too.
-Sign-off now takes the macro power from the Liberty views alone, about 2.55 mW a
-macro at 900 MHz, which covers the specification's figures. In route-m's
-sign-off run it still added the specification's 2.5 mW for each fakeram_256x64
-and fakeram7_64x256 and 1.2 mW for each fakeram7_256x32 on top (the 47.400 mW
-row), and that addition is in route-m's sign-off total and drop. Without it,
-run route-p, route-m's flow rebuilt, drew 66.75 mW at SS. ``make macro-power``
-lists each macro's power in the last sign-off run against the specification's
-figure.
+Sign-off takes the macro power from the kit's macro models alone and adds
+nothing to it. Of signoff-tx's 66.107 mW, the 20 macros draw 51.161 mW. ``make
+macro-power`` lists each macro's power in the last sign-off run against the
+specification's figure.
+
+.. list-table:: Macro power by master, SS workload, run route-tx
+   :header-rows: 1
+
+   * - master
+     - count
+     - specification (mW)
+     - least (mW)
+     - most (mW)
+     - total (mW)
+     - below the specification
+   * - ``fakeram_256x64``
+     - 16
+     - 2.50
+     - 2.550
+     - 2.637
+     - 40.953
+     - 0 of 16
+   * - ``fakeram7_64x256``
+     - 2
+     - 2.50
+     - 2.553
+     - 2.555
+     - 5.107
+     - 0 of 2
+   * - ``fakeram7_256x32``
+     - 2
+     - 1.20
+     - 2.550
+     - 2.550
+     - 5.100
+     - 0 of 2
+
+No macro draws less than the specification's figure. The macros' clocks are
+not gated, so the predictor copies (``fakeram7_256x32``) draw 2.550 mW each
+against the specification's 1.2 mW.
 
 Current and IR drop
 -------------------
 
-.. list-table:: Current at the supply pins, SS workload, run route-m
+.. list-table:: Current at the supply pins, SS workload, run route-tx
    :header-rows: 1
 
    * - rail
@@ -720,54 +740,54 @@ Current and IR drop
      - smallest pin (mA)
    * - VDD
      - east
-     - 20
-     - 0.0
-     - 0.00
-     - 0.00
+     - 35
+     - 13.5
+     - 0.55
+     - 0.05
    * - VDD
      - west
-     - 20
-     - 0.0
-     - 0.00
-     - 0.00
+     - 35
+     - 15.9
+     - 0.69
+     - 0.05
    * - VDD
      - north
-     - 45
-     - 100.9
-     - 4.59
-     - 1.05
+     - 47
+     - 42.0
+     - 1.72
+     - 0.05
    * - VDD
      - south
-     - 45
-     - 80.4
-     - 2.96
-     - 1.02
+     - 47
+     - 33.6
+     - 1.31
+     - 0.05
    * - VSS
      - east
-     - 20
-     - 0.0
-     - 0.00
-     - 0.00
+     - 35
+     - 13.7
+     - 0.56
+     - 0.05
    * - VSS
      - west
-     - 20
-     - 0.0
-     - 0.00
-     - 0.00
+     - 35
+     - 16.0
+     - 0.69
+     - 0.04
    * - VSS
      - north
-     - 45
-     - 100.4
-     - 3.95
-     - 1.07
+     - 47
+     - 41.6
+     - 1.75
+     - 0.06
    * - VSS
      - south
-     - 45
-     - 81.0
-     - 2.97
-     - 1.03
+     - 47
+     - 33.8
+     - 1.31
+     - 0.06
 
-.. list-table:: Static IR drop, SS workload, run route-m
+.. list-table:: Static IR drop, SS workload, run route-tx
    :header-rows: 1
 
    * - rail
@@ -777,22 +797,30 @@ Current and IR drop
      - left to the chip (mV)
      - worst at
    * - VDD
-     - 79.6 (12.63%)
-     - 34.6
+     - 34.4 (5.46%)
+     - 13.1
      - 18.9
-     - -60.7
-     - ``data_array.half_column[1].way_macro[1].bank.macro`` (177.7, 86.0)
+     - -15.5
+     - ``FILLER_326_2451`` (135.1, 91.0)
    * - VSS
-     - 78.7 (12.49%)
-     - 35.0
+     - 34.0 (5.40%)
+     - 13.2
      - 18.9
-     - -59.8
-     - ``data_array.half_column[0].way_macro[5].bank.macro`` (161.0, 85.6)
+     - -15.1
+     - ``clkbuf_0__067208_`` (135.2, 91.3)
 
-With the macros at their models' power, sign-off's power and ir checks on the
-final database before any ECO read 6.80% (42.8 mV) on VDD and 7.58% (47.8 mV)
-on VSS on route-m's grid fed at the M7 pins (run route-p), and 5.62% (35.4 mV)
-and 5.54% (34.9 mV) on route-q's grid fed at every pin (run route-q).
+Sign-off's ir check on route-tx (signoff-tx) reads 5.453% (34.35 mV) on VDD and
+5.392% (33.97 mV) on VSS, with the worst node at the clock buffer
+``clkbuf_0__067208_`` on both rails. The table takes the worst drop from the
+analysis log, which gives it to 0.1 mV, so its percentages read up to 0.01
+point higher. On VDD it names the filler cell beside that buffer, which has the
+same voltage.
+
+Sign-off's power and ir checks on earlier grids, on the final database before
+any ECO and with the macros at their models' power, read 6.80% (42.8 mV) on VDD
+and 7.58% (47.8 mV) on VSS on route-m's grid fed at the M7 pins (run route-p),
+and 5.62% (35.4 mV) and 5.54% (34.9 mV) on route-q's grid fed at every pin (run
+route-q). route-tx has route-q's grid and the same feed.
 
 The specification's limit is 3% of 0.63 V, 18.9 mV per rail, for the block and
 the chip grid together, since their drops add. The block alone takes more than
@@ -838,9 +866,10 @@ sign-off's rebuilt check holds them to the built ones.
      - ``lsu_func.sdc``, ``lsu_shift.sdc``
      - one constraint file for each mode
    * - power reports
-     - ``lsu_power.rst``, ``power/``
-     - the tables of the power section, and each instance's power in every
-       window
+     - ``lsu_power.rst``, ``macro_power.rst``, ``power/``
+     - the tables of the power section and each instance's power in every
+       window, written by ``make power-report`` and ``make macro-power`` from
+       the last sign-off run
 
 The PDK's extraction rules have a single corner, so one extraction serves SS and
 FF, and ``lsu.spef`` is used at both. The SDC files source the sign-off tool's
@@ -879,7 +908,8 @@ propagated clock. OpenSTA then takes each check from one model:
      - hold constraints of the inputs, earliest clock to output
 
 A timer that reads the late model alone takes its latest clock to output for
-hold as well, which was up to 54.4 ps late at SS and 29.8 ps at FF on route-m.
+hold as well, which is up to 48.7 ps later than the block's earliest arrival at
+SS (``dtlb_req1_vpn[30]``) and 30.3 ps at FF (``scan_out[2]``) on route-tx.
 With an ideal clock OpenSTA subtracts the model's clock tree path from every arc,
 so the block is not timed as built. These limits apply:
 
@@ -887,43 +917,53 @@ so the block is not timed as built. These limits apply:
   figure of such a path is an estimate.
 * The models leave out the 5% derates of the block's own timing, and a chip's
   cell derates do not reach their scalar setup and hold constraints. With the
-  derates the block's port figures move by up to 36.1 ps (setup), 35.5 ps
-  (hold) and 37.4 ps (clock to output) at SS, and by up to 22.5, 21.3 and
-  23.1 ps at FF (route-m).
+  derates the block's port figures move by up to 36.4 ps (setup), 35.1 ps
+  (hold) and 36.0 ps (clock to output) at SS, and by up to 23.2, 21.8 and
+  22.4 ps at FF (route-tx).
 * Setup and hold are scalars, figured with an ideal input edge. With the
   specification's BUFx4 driver on every input, the clock's among them, the
   block's own setup and hold figures at SS differed from the model's by up to
   22.5 ps (``dtlb_rsp2_ppn[1]``) and 21.4 ps (``axil_wvalid``) on route-j (run
-  views-a), most on ports that fan out to many registers. This comparison was
-  not repeated on route-k, route-l or route-m.
+  views-a), most on ports that fan out to many registers. No later run,
+  route-tx included, has repeated this comparison.
 
 ``scripts/compare_views.tcl`` (``make compare-views``) compares both models of
 each corner with the block's own timing at every port, with the block
 constrained as the models were written. It judges the setup and hold of each
 input in both models, the late clock to output against the block's latest
 arrival and the early one against its earliest. It fails when a figure lies
-more than 2 ps from the block's. On route-m, whose hand-off had the late models
-alone, the largest differences were these:
+more than 2 ps from the block's. On route-tx the largest differences in both
+models of each corner were these:
 
-.. list-table:: Model less block, largest difference (ps), run route-m
+.. list-table:: Model less block, largest difference (ps), run route-tx
    :header-rows: 1
-   :widths: 12 22 22 22 22
+   :widths: 12 12 16 16 44
 
    * - corner
+     - model
      - setup
      - hold
      - clock to output
-     - earliest clock to output, not judged
    * - SS
+     - late
      - 0.00
      - 0.00
-     - -0.15 (``dtlb_req2_vpn[15]``)
-     - +54.43 (``dtlb_req0_vpn[25]``)
+     - -0.13 (``dtlb_req1_vpn[6]``)
+   * - SS
+     - early
+     - 0.00
+     - 0.00
+     - -0.16 (``dtlb_req1_vpn[43]``)
    * - FF
+     - late
      - 0.00
      - 0.00
-     - +0.11 (``dtlb_req1_vpn[4]``)
-     - +29.82 (``scan_out[6]``)
+     - -0.10 (``dtlb_req1_vpn[41]``)
+   * - FF
+     - early
+     - 0.00
+     - 0.00
+     - +0.11 (``wb_st_rob_tag[1]``)
 
 The script writes every port's figures to ``compare/ss.tsv`` and
 ``compare/ff.tsv`` beside the views.
@@ -931,12 +971,13 @@ The script writes every port's figures to ``compare/ss.tsv`` and
 Open items
 ==========
 
-The block is not signed off. Sign-off of route-m (signoff-m) ends SIGNOFF OPEN:
-29 checks pass, among them slack (setup and hold at every corner in both modes),
-electrical (every data pin within its slew, capacitance and fanout limits),
-routing, DRC, LVS and the rebuilt views, and two fail. With the insertion delay,
-which the project's own check judges, these items fail on the block, each with
-its figure.
+The block is not signed off. Sign-off of route-tx (signoff-tx) ends SIGNOFF
+OPEN: 29 checks pass, among them slack (setup and hold at every corner in both
+modes), clocks (clock-pin slew and port skew), electrical (every data pin within
+its slew and capacitance limits), routing, DRC, LVS and the rebuilt views, and
+one, ir, is open. With the release bars on the same database (release-tx) the
+ir check fails and the other 30 pass. The project's own checks, the insertion
+delay among them, pass on route-tx. One item fails on the block.
 
 .. list-table::
    :header-rows: 1
@@ -945,21 +986,15 @@ its figure.
    * - item
      - figure
      - run
-   * - clock slew, 60 ps at TT
-     - 3 of 10,882 clock pins at up to 61.0 ps (``pipe0.s2_address[57]``,
-       ``[31]`` and ``[30]``)
-     - signoff-m
    * - static IR drop, 3% per rail
-     - 12.63% on VDD, 12.49% on VSS, fed at the M7 pins alone with the
-       specification's macro power added. 5.62% and 5.54% on route-q's grid,
-       fed at every pin with the macros at their models' power
-     - signoff-m, route-q
-   * - insertion delay, 350 ps to core registers
-     - 362.0 ps to the latest core register at SS, with the BUFx4
-       driver on ``clk``
-     - route-m, ``make check-insertion``
+     - 5.45% (34.4 mV) on VDD and 5.39% (34.0 mV) on VSS, fed at all 164
+       supply pins of each net, with the macros at the kit's model power
+       (66.11 mW in all at SS). The drop lies along the straps, which stand at
+       their shares (M6 14.2%, M7 25.0%). 3% would need about 2.6 times the M7
+       metal, about 66% of its tracks against the 25% share, so the
+       requirements' drop limit and strap shares conflict.
+     - signoff-tx
 
 For the chip's clock tree, the insertion figures above are the ones to balance
-against; the latest nine registers lie 12 ps past the limit and do not move the
-mean. For hold at the block's outputs, use the early models (see the timing models
-above).
+against. For hold at the block's outputs, use the early models (see the timing
+models above).
