@@ -29,7 +29,8 @@ read_spef -corner typ $spef
 
 # The targets stand below the specification's limits, since sign-off extracts and times on its own.
 set slew_target [expr {[info exists ::env(ECO_SLEW_PS)] ? $::env(ECO_SLEW_PS) : 57.0}]
-set insertion_targets [dict create clk 346.0 clk_axi 414.0]
+set insertion_targets [dict create clk [expr {[info exists ::env(ECO_INSERTION_PS)] ? $::env(ECO_INSERTION_PS) : 346.0}] \
+  clk_axi 414.0]
 
 # {pin {clock arrival slew}}: each register clock pin's arrival at SS and slew at TT, in ps, for all registers
 # or for the pins named

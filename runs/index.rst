@@ -263,6 +263,15 @@ table.
      - 0
      - 0
      - not read
+   * - eco-c
+     - d93d2ef
+     - route-tx after the clock ECO at lowered targets (sign-off's slack check)
+     - +0.46
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - not read
 
 Sign-off checks that decided something are recorded too: mutants-baseline (the
 mutant check's baseline failing on the flattened RTL, and its fix). grid-a
@@ -290,4 +299,5 @@ route-t records the tree with leaf buffers in the middle of their registers
 and late register-enable gates one level up, which met the insertion delay and
 the clock-pin slew before any ECO, the ECO's later capture clocks and hold
 repair, and route-tx, the copy whose incremental routes run without the
-tree's non-default rules.
+tree's non-default rules. eco-c records the clock ECO's first routed edits,
+on a copy of route-tx with targets below its figures.

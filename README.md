@@ -136,9 +136,12 @@ Open (each failure of sign-off is a row of signoff/pending):
   about 2.6 times the M7 metal, about 66% of its tracks (runs/grid-c.rst), so the requirements conflict here.
   Three attempts are recorded: route-m's grid fed at the M7 ends (12.6% at the old macro power, 6.8%/7.6% at the
   corrected one), the grid at its shares fed at every pin (route-q 5.6%/5.5%), and the same on route-t and route-tx.
-- The clock ECO's candidates that hang a late register on a nearby leaf net or lift a gate one level ran only
-  on placement estimates of a tree database. On route-t it had no clock pin to mend, so none of its edits has
-  been routed and judged.
+- The clock ECO's gate lift has never been routed. Run eco-c gave the stage targets below route-tx's figures
+  (49 ps and 336 ps) on a copy of its database: seven edits, two of them registers hung on a nearby leaf net,
+  routed with no violation, the latest register went from 341.6 to 330.2 ps, and sign-off's slack and clocks
+  checks passed, but the worst clock pin ended at 51.2 ps against its 49 ps target, since the stage judges on
+  placement estimates and does not iterate on the routed figures (runs/eco-c.rst). The setup ECO's later
+  capture clocks do not check the insertion ceiling, and a clock ECO run after them can take part of them back.
 - Release 1.1 has not been made: it needs one clean-checkout `make signoff` of its commit and a `--release` run
   on that database.
 - CI takes over 30 minutes against its aim of 20, most of it in the first timing-driven iteration of global
