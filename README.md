@@ -144,8 +144,8 @@ Open (each failure of sign-off is a row of signoff/pending):
   capture clocks do not check the insertion ceiling, and a clock ECO run after them can take part of them back.
 - Release 1.1 has not been made: it needs one clean-checkout `make signoff` of its commit and a `--release` run
   on that database.
-- CI takes over 30 minutes against its aim of 20, most of it in the first timing-driven iteration of global
-  placement (see Use).
+- CI took 1,663 s (28 minutes) on the landing of e9b3f93 against its aim of 20 minutes, most of it in the
+  first timing-driven iteration of global placement (see Use).
 - Flat timing across a hierarchy does not apply: the block is one level.
 
 ## Release 1.0
@@ -187,8 +187,8 @@ Verilog, KLayout and rumur (for `make model`).
 
 ## Use
 
-The CI test command is `make -j2 ci`, which runs the source checks beside the flow. CI passed in 2,128 s at
-commit 9de2761, the first time with the two side by side (2,120 s at b30daff, one after the other). Most of
+The CI test command is `make -j2 ci`, which runs the source checks beside the flow. CI passed in 1,663 s on
+the landing of commit e9b3f93 (2,128 s at commit 9de2761, the first time with the two side by side). Most of
 that time is global placement: 36 minutes in route-m's clean build (13:50 to 14:26 by its log files). Its 18
 routability iterations are not the cause: without them the placer took as long (run place-g, 1,638 s). The
 first of its two timing-driven iterations is: the build's log, stamped as its lines arrived, shows that
