@@ -161,7 +161,8 @@ def drop(log, voltages, ideal):
                 farthest = (gap, row[0], row[3], row[4])
     if farthest is None:
         fail(f"no node in {voltages}")
-    return float(worst.group(1)) * 1e3, float(average.group(1)) * 1e3, farthest
+    # the log rounds to 0.1 mV, so the worst drop is taken from the nodes
+    return farthest[0] * 1e3, float(average.group(1)) * 1e3, farthest
 
 
 def main():
