@@ -10,18 +10,15 @@ edge. The block uses metal up to M7 only. Ports, handshakes and registers are
 specified in the interface document, and budgets and sizes in the specification.
 
 The block is not signed off. Every figure below names the run that made it, and
-the one item still open is given at the end. The figures come from the final
-database of run route-tx after its ECO, from the logs of its ECO steps and of
-``make views``, ``make own-checks``, ``make power-report`` and ``make
-macro-power`` on that database, and from its sign-off run signoff-tx (``signoff
-run signoff/lsu.toml --record``). route-tx runs the frozen RTL on the flow of
-commit 309729c. It is a copy of the build of run route-t, which took the placed
-database of route-r (a clean clone of commit 144afb6) and was built with ``make
-final`` and the first steps of ``make eco``, the clock ECO and the SLVT swaps.
-On that copy the routed repairs ran by hand in the order hold, setup, hold,
-where ``make eco`` runs setup before hold. route-tx is therefore not one
-clean-checkout ``make signoff``, and no such run has been made on this flow. It
-has the grid of run route-q.
+the one item still open is given at the end. The figures come from run route-u,
+release 1.1's build: one ``make signoff`` in a clean clone of commit e9b3f93
+with an empty build folder, which ran the frozen RTL through every stage, the
+ECO, the views and sign-off (signoff-u), and from ``make power-report`` and
+``make macro-power`` run on it afterwards. The committed views are route-u's.
+The release bars were applied to the same database in run release-u. Run
+route-tx, a build of the same flow whose ECO steps ran by hand in another order,
+gave the same figures within 3 ps at the ports. The block has the grid of run
+route-q.
 
 On a later database the generated tables are printed again as follows. ``make
 views`` writes the comparison tables beside the views and the insertion figures
@@ -40,7 +37,7 @@ It has 1,606 signal pins and two supply pins, VDD and VSS.
 
 Signal pins are 24 nm wide and 84 nm deep, at the die edge. The table gives
 each group's span along its edge, measured from the south-west corner (run
-route-tx, whose signal pins are those of route-m).
+route-u, whose signal pins are those of route-m).
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +203,7 @@ The supply pins are the ends of the power straps where they cross the 2.7 um
 die margin. The M7 straps run vertically in VDD and VSS pairs, 0.544 um wide,
 and end in a pin shape on the north and on the south edge. The M6 straps run
 horizontally in pairs, 0.288 um wide, and end in a pin shape on the east and on
-the west edge. The committed abstract is route-tx's, on route-q's grid, with
+the west edge. The committed abstract is route-u's, on route-q's grid, with
 47 M7 pairs at a 5.4 um pitch and 35 M6 pairs at 6.0 um, 164 shapes a rail.
 
 .. list-table::
@@ -237,7 +234,7 @@ length. The chip must feed every supply pin of the block: the M7 strap ends on
 the north and south edges and the M6 strap ends on the east and west edges.
 Sign-off's drop figure assumes a source at each of them, since its
 configuration gives a feed point at every pin shape, 164 a rail. The current
-table in the power section shows how much each edge carries on route-tx.
+table in the power section shows how much each edge carries on route-u.
 
 Scheduler and ROB
 =================
@@ -347,25 +344,25 @@ without derates. Macros and clock gates are left out of the counts.
      - FF
      - 143
      - 171.1
-     - 176.4
+     - 176.3
      - 184.0
 
-The figures are those of ``make compare-views`` on route-tx, with an ideal edge
+The figures are those of ``make compare-views`` on route-u, with an ideal edge
 at the pin. Balance the chip's tree against the mean. The specification allows
 350 ps to the core registers and 420 ps through the divider. With the BUFx4
-driver of the constraints on ``clk``, the final database of route-tx, as the
+driver of the constraints on ``clk``, the final database of route-u, as the
 last ECO step left it, reaches the core registers at 249.6 to 341.6 ps (mean
 286.0 ps) at SS, 8.4 ps inside the limit, and at 158.0 to 228.6 ps (mean 184.5
 ps) at FF. ``make check-insertion``, which judges the limits on its own
 extraction of the same database, gives the same 249.6 to 341.6 ps (mean 286.0
 ps) at SS, and 271.2 to 294.6 ps (mean 282.0 ps) through the divider, so both
-limits are met. The Liberty models of route-tx carry the tree as
+limits are met. The Liberty models of route-u carry the tree as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``, 148.7 and
 365.3 ps at SS and 96.0 and 246.1 ps at FF. These span every clock pin, the
 clock gates and both edges included, so they are wider than the register
 figures above.
 
-Sign-off's clocks check passes on route-tx (signoff-tx). The worst of the 10,882
+Sign-off's clocks check passes on route-u (signoff-u). The worst of the 10,882
 register clock pins has 50.8 ps of slew at TT against the limit of 60 ps. In
 the functional mode the port registers of ``clk`` lie within 44.3 ps of the
 mean arrival at SS against 55.6 ps. Sign-off records 44.4 ps, the figure of the
@@ -415,7 +412,7 @@ clock-gating cell and disables the macros. ``scan_en`` must be held low in the
 functional mode. Each chain enters through a buffer at its ``scan_in`` pin. The
 chains were stitched after the clock tree, grouped by leaf clock net, so that
 most links join two flip-flops of one leaf buffer. Their lengths and output
-polarity on the final database of route-tx are given below (``make check-scan``,
+polarity on the final database of route-u are given below (``make check-scan``,
 1,035 shifts through every chain).
 
 .. list-table::
@@ -501,7 +498,7 @@ The workload's busy window (2,219 to 4,942 ns of the testbench's
 ``+test=workload`` run) and the idle window after it (4,991 to 6,213 ns, 1,100
 cycles without operations) give the figures below. Sign-off computes the SS
 power from its own run of the workload on the final netlist, in its power check
-(signoff-tx on route-tx). The other columns come from the dumps of ``make
+(signoff-u on route-u). The other columns come from the dumps of ``make
 check-idle`` and OpenSTA on the same database and extracted parasitics. Units
 are the top-level instance-name prefixes. The cells that synthesis or the flow
 created at the top level, most of the combinational logic among them, are
@@ -509,7 +506,7 @@ counted apart, and so are the clock buffers. ``make power-report`` prints the
 power, current and drop tables of this section and the ratio line under the
 first.
 
-.. list-table:: Power by unit, run route-tx
+.. list-table:: Power by unit, run route-u
    :header-rows: 1
 
    * - group
@@ -674,10 +671,10 @@ first.
      - 66.799
      - 53.231
 
-Idle over busy standard-cell power: SS 26.1%, TT 14.1% (run route-tx).
+Idle over busy standard-cell power: SS 26.1%, TT 14.1% (run route-u).
 
 The idle ratio is judged at TT by ``make check-idle``, which reads 13.9% on
-route-tx (2.160 of 15.539 mW), within the specification's 15%. It takes
+route-u (2.160 of 15.538 mW), within the specification's 15%. It takes
 OpenSTA's power report in a session of its own, and the table above, summed
 instance by instance in ``make power-report``'s sessions, gives 14.1% from the
 same windows. At SS, where leakage at 100 C dominates the idle window, the same
@@ -686,11 +683,11 @@ windows give a higher ratio.
 The macros have typical-only Liberty views, so the macro rows are estimates. The
 totals and the IR drop below include the macros, so they are estimates too.
 Sign-off takes the macro power from the kit's macro models alone and adds
-nothing to it. Of signoff-tx's 66.107 mW, the 20 macros draw 51.161 mW. ``make
+nothing to it. Of signoff-u's 66.107 mW, the 20 macros draw 51.161 mW. ``make
 macro-power`` lists each macro's power in the last sign-off run against the
 specification's figure.
 
-.. list-table:: Macro power by master, SS workload, run route-tx
+.. list-table:: Macro power by master, SS workload, run route-u
    :header-rows: 1
 
    * - master
@@ -729,7 +726,7 @@ against the specification's 1.2 mW.
 Current and IR drop
 -------------------
 
-.. list-table:: Current at the supply pins, SS workload, run route-tx
+.. list-table:: Current at the supply pins, SS workload, run route-u
    :header-rows: 1
 
    * - rail
@@ -787,7 +784,7 @@ Current and IR drop
      - 1.31
      - 0.06
 
-.. list-table:: Static IR drop, SS workload, run route-tx
+.. list-table:: Static IR drop, SS workload, run route-u
    :header-rows: 1
 
    * - rail
@@ -797,30 +794,28 @@ Current and IR drop
      - left to the chip (mV)
      - worst at
    * - VDD
-     - 34.4 (5.46%)
+     - 34.4 (5.45%)
      - 13.1
      - 18.9
      - -15.5
      - ``FILLER_326_2451`` (135.1, 91.0)
    * - VSS
-     - 34.0 (5.40%)
+     - 34.0 (5.39%)
      - 13.2
      - 18.9
      - -15.1
      - ``clkbuf_0__067208_`` (135.2, 91.3)
 
-Sign-off's ir check on route-tx (signoff-tx) reads 5.453% (34.35 mV) on VDD and
+Sign-off's ir check on route-u (signoff-u) reads 5.453% (34.35 mV) on VDD and
 5.392% (33.97 mV) on VSS, with the worst node at the clock buffer
-``clkbuf_0__067208_`` on both rails. The table takes the worst drop from the
-analysis log, which gives it to 0.1 mV, so its percentages read up to 0.01
-point higher. On VDD it names the filler cell beside that buffer, which has the
-same voltage.
+``clkbuf_0__067208_`` on both rails. On VDD the table names the filler cell
+beside that buffer, which has the same voltage.
 
 Sign-off's power and ir checks on earlier grids, on the final database before
 any ECO and with the macros at their models' power, read 6.80% (42.8 mV) on VDD
 and 7.58% (47.8 mV) on VSS on route-m's grid fed at the M7 pins (run route-p),
 and 5.62% (35.4 mV) and 5.54% (34.9 mV) on route-q's grid fed at every pin (run
-route-q). route-tx has route-q's grid and the same feed.
+route-q). route-u has route-q's grid and the same feed.
 
 The specification's limit is 3% of 0.63 V, 18.9 mV per rail, for the block and
 the chip grid together, since their drops add. The block alone takes more than
@@ -909,7 +904,7 @@ propagated clock. OpenSTA then takes each check from one model:
 
 A timer that reads the late model alone takes its latest clock to output for
 hold as well, which is up to 48.7 ps later than the block's earliest arrival at
-SS (``dtlb_req1_vpn[30]``) and 30.3 ps at FF (``scan_out[2]``) on route-tx.
+SS (``dtlb_req1_vpn[30]``) and 30.3 ps at FF (``scan_out[2]``) on route-u.
 With an ideal clock OpenSTA subtracts the model's clock tree path from every arc,
 so the block is not timed as built. These limits apply:
 
@@ -919,23 +914,23 @@ so the block is not timed as built. These limits apply:
   cell derates do not reach their scalar setup and hold constraints. With the
   derates the block's port figures move by up to 36.4 ps (setup), 35.1 ps
   (hold) and 36.0 ps (clock to output) at SS, and by up to 23.2, 21.8 and
-  22.4 ps at FF (route-tx).
+  22.4 ps at FF (route-u).
 * Setup and hold are scalars, figured with an ideal input edge. With the
   specification's BUFx4 driver on every input, the clock's among them, the
   block's own setup and hold figures at SS differed from the model's by up to
   22.5 ps (``dtlb_rsp2_ppn[1]``) and 21.4 ps (``axil_wvalid``) on route-j (run
   views-a), most on ports that fan out to many registers. No later run,
-  route-tx included, has repeated this comparison.
+  route-u included, has repeated this comparison.
 
 ``scripts/compare_views.tcl`` (``make compare-views``) compares both models of
 each corner with the block's own timing at every port, with the block
 constrained as the models were written. It judges the setup and hold of each
 input in both models, the late clock to output against the block's latest
 arrival and the early one against its earliest. It fails when a figure lies
-more than 2 ps from the block's. On route-tx the largest differences in both
+more than 2 ps from the block's. On route-u the largest differences in both
 models of each corner were these:
 
-.. list-table:: Model less block, largest difference (ps), run route-tx
+.. list-table:: Model less block, largest difference (ps), run route-u
    :header-rows: 1
    :widths: 12 12 16 16 44
 
@@ -971,13 +966,12 @@ The script writes every port's figures to ``compare/ss.tsv`` and
 Open items
 ==========
 
-The block is not signed off. Sign-off of route-tx (signoff-tx) ends SIGNOFF
-OPEN: 29 checks pass, among them slack (setup and hold at every corner in both
-modes), clocks (clock-pin slew and port skew), electrical (every data pin within
-its slew and capacitance limits), routing, DRC, LVS and the rebuilt views, and
-one, ir, is open. With the release bars on the same database (release-tx) the
-ir check fails and the other 30 pass. The project's own checks, the insertion
-delay among them, pass on route-tx. One item fails on the block.
+The block is not signed off. With the release bars, sign-off of route-u
+(release-u) ends SIGNOFF FAIL on the static IR drop alone, and 30 checks pass. Among the checks that pass are slack (setup
+and hold at every corner in both modes), clocks (clock-pin slew and port skew),
+electrical (every data pin within its slew and capacitance limits), routing,
+DRC, LVS and the rebuilt views. The project's own checks, the insertion delay
+among them, pass on route-u. One item fails on the block.
 
 .. list-table::
    :header-rows: 1
@@ -993,7 +987,7 @@ delay among them, pass on route-tx. One item fails on the block.
        their shares (M6 14.2%, M7 25.0%). 3% would need about 2.6 times the M7
        metal, about 66% of its tracks against the 25% share, so the
        requirements' drop limit and strap shares conflict.
-     - signoff-tx
+     - signoff-u
 
 For the chip's clock tree, the insertion figures above are the ones to balance
 against. For hold at the block's outputs, use the early models (see the timing

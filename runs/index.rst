@@ -263,6 +263,15 @@ table.
      - 0
      - 0
      - not read
+   * - route-u
+     - d93d2ef
+     - final after make eco, clean make signoff of e9b3f93 (sign-off's slack check)
+     - +0.44
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - not read
    * - eco-c
      - d93d2ef
      - route-tx after the clock ECO at lowered targets (sign-off's slack check)
@@ -300,4 +309,6 @@ and late register-enable gates one level up, which met the insertion delay and
 the clock-pin slew before any ECO, the ECO's later capture clocks and hold
 repair, and route-tx, the copy whose incremental routes run without the
 tree's non-default rules. eco-c records the clock ECO's first routed edits,
-on a copy of route-tx with targets below its figures.
+on a copy of route-tx with targets below its figures. route-u records release 1.1's build, one
+clean-checkout ``make signoff`` of e9b3f93 with its stage times, and its
+sign-off runs signoff-u and release-u.

@@ -15,18 +15,13 @@ half's pair facing a 20 um channel, the tag copies at the north edge of the west
 copies near the west edge. doc/images/clock.png shows route-t's clock tree and congestion.png the global
 router's map.
 
-**The block is not signed off.** Run route-tx is the flow of commit 309729c: route-t's tree-stage changes
-and the ECO's routed repairs (route-t was its first build, and route-tx a copy of route-t's build after the
-ECO's cell swaps on which the later capture clocks and the hold repair were routed; runs/route-t.rst). It was
-built with `make final` and the ECO's steps by hand (hold, setup, hold, where `make eco` runs setup then hold)
-in a clone whose build folder took route-r's placed database (route-r is a clean clone of 144afb6), not by
-one clean-checkout `make signoff`. Its sign-off (signoff-tx,
-`signoff run signoff/lsu.toml --record`) ends SIGNOFF OPEN: 29 checks pass and only the static IR drop
-fails, on its row of signoff/pending (5.45% against 3%). With the release bars on the same database
-(release-tx) the drop fails and the other 30 checks pass, the record check among them. Setup and hold are met at every corner in both modes,
-every clock pin is at or under 50.8 ps at TT, the port registers are within 44.4 ps of the
-mean, and `make check-insertion` passes at 341.6 ps against 350. Release 1.0 (commit 4ad1ad0, run route-l) is
-described below. No release 1.1 has been made yet.
+**The block is not signed off.** Release 1.1 is the commit that added its section below. Its build, run route-u, is one
+`make signoff` in a clean clone of commit e9b3f93 with an empty build folder, which took 3 h 34 min
+(runs/route-u.rst). With the release bars on that database (release-u) sign-off ends SIGNOFF FAIL on the static IR drop alone, and the other 30 checks pass.
+Setup and hold are met at every corner in both modes, every clock pin is at or under 50.8 ps at TT, the
+port registers are within 44.4 ps of the mean, and `make check-insertion` passes at 341.6 ps against 350.
+The static IR drop (5.45% against 3%) is the one open item on the block. Release 1.0 (commit 4ad1ad0, run
+route-l) is described below.
 
 The folder doc/ holds the specification, the interface (every port and register), the integration notes,
 the design review and the model-checking record. The folder runs/ holds the table of flow runs and a
@@ -34,37 +29,37 @@ record of each run that decided something, and views/ the committed hand-off vie
 
 ## Targets and results
 
-The routed figures come from run route-tx: the frozen RTL of commit d93d2ef and the flow of commit 309729c,
-whose tree stage moves leaf buffers to the middle of their registers and hangs late register-enable gates one
-level up, and whose ECO clocks short capture registers later and repairs hold on the routed database
-(runs/route-t.rst). Sign-off's figures come from signoff-tx, `signoff run signoff/lsu.toml --record` on
-route-tx's final database (its figures are in runs/signoff.csv), and the project's own checks ran beside it on
-the same database. This is not a clean-checkout `make signoff`. The macros have a typical-only timing model, so
-paths through them are estimates in every timing figure.
+The routed figures come from run route-u, release 1.1's clean-checkout `make signoff`: the frozen RTL of
+commit d93d2ef and the flow of commit e9b3f93, whose tree stage moves leaf buffers to the middle of their
+registers and hangs late register-enable gates one level up, and whose ECO clocks short capture registers
+later and repairs hold on the routed database (runs/route-t.rst, runs/route-u.rst). Sign-off's figures come
+from signoff-u, the sign-off step of that `make signoff`, and the project's own checks ran beside it on the
+same database. runs/signoff.csv holds route-tx's figures, which route-u's lie within 2% of. The macros have
+a typical-only timing model, so paths through them are estimates in every timing figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, no negative slack | met at every corner in both modes: +0.44 ps at SS, +67.7 ps at TT, +92.8 ps at FF in `func` (route-t after the cell swaps alone: -30.0 ps at SS) | signoff-tx |
-| hold at SS, TT and FF, 8 ps uncertainty | no negative slack | met at every corner in both modes: +11.0 ps at SS, +12.8 ps at TT, +5.2 ps at FF in `func`; +11.0, +12.8 and +5.2 ps in `shift` (route-t: -4.8 ps at FF) | signoff-tx |
-| insertion delay, core / through the divider | 350 / 420 ps | met: latest core register 341.6 ps (min 249.6, mean 286.0), divided clock latest 294.6 ps, at SS with extracted parasitics (route-m: 362.0) | route-tx, `make check-insertion` |
-| skew at port registers | 5% of the period (55.6 ps) | met: 44.4 ps from the mean (route-m: 32.7) | signoff-tx |
-| clock-pin slew at TT | 60 ps | met: 50.8 ps at the worst of 10,882 clock pins (route-m: 3 pins at 61.0) | signoff-tx |
-| data-pin slew, load and fanout | Liberty's limits (320 ps) | met at every corner, every port buffered | signoff-tx |
-| routing | no violation | no violation: the router ends with none and sign-off's routing check finds none | route-tx, signoff-tx |
-| GDS, DRC and LVS | clean | sign-off's drc and lvs pass (fakeram macros as black boxes) | signoff-tx |
-| dual-load throughput | at least 2,000 loads per 1,000 cycles | 2,000 | bench `+test=workload`, signoff-tx |
-| load plus store commit throughput | at least 2,000 per 1,000 cycles | 2,000 | bench `+test=workload`, signoff-tx |
-| isolated narrow stores (a limit of the unmasked macros) | reported | 500 per 1,000 cycles | bench `+test=workload`, signoff-tx |
-| coverage | 90% of lines and branches | 99.7% / 99.4% | signoff-tx |
-| idle standard-cell power over 1,000 idle cycles, judged at TT | at most 15% of the workload's | 13.9% at TT (2.160 of 15.539 mW, extracted parasitics); at SS, not judged, the same windows give 26.1% on route-t, where leakage at 100 C dominates the idle window | route-tx `make check-idle`, route-t `make idle-ss` |
-| SLVT share of instances | at most 32% | 13.2% (10,350 of 78,596) | route-tx, `make check-slvt` |
-| static IR drop per rail | 3% | fails: 5.45% on VDD (34.4 mV), 5.39% on VSS, fed at all 164 supply pins of each net, at the kit's macro power (66.11 mW in all) | signoff-tx |
-| M6 / M7 strap track share | at most 15% / 25% | 14.2% / 25.0% | route-tx, `make check-straps` |
-| outline and starting utilization | 1.2:1 at 48%, die at most 55,600 um2 | 1.2000:1, 48.42%, 256.932 x 214.110 um (55,012 um2) | route-tx, `make check-outline`, signoff-tx |
-| scan | 12 chains | 12 chains of 906 or 907 flip-flops; 1,035 shifts through every chain pass on the final netlist | route-tx, `make check-scan` |
-| hand-off views | built and held to the committed ones | LEF, late and early Liberty at SS and FF and both SDC files match (sign-off's rebuilt); each model within 2.0 ps of the block at its ports, early and late arcs | signoff-tx, route-tx `make compare-views` |
-| size | reported (the requirements' 50,000 cells was an estimate) | 71,248 cells from synthesis at `SQ_DEPTH` 16 as sign-off counts them; 78,596 placed cells in the final database | signoff-tx |
-| no shape on M8, M9, V7, V8 | none | none among 1,152,174 shapes of the final GDS | route-tx, `make check-gds` |
+| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, no negative slack | met at every corner in both modes: +0.44 ps at SS, +67.7 ps at TT, +92.8 ps at FF in `func` (route-t after the cell swaps alone: -30.0 ps at SS) | signoff-u |
+| hold at SS, TT and FF, 8 ps uncertainty | no negative slack | met at every corner in both modes: +12.8 ps at SS, +12.8 ps at TT, +5.2 ps at FF in `func`; +12.8, +12.8 and +5.2 ps in `shift` (route-t: -4.8 ps at FF) | signoff-u |
+| insertion delay, core / through the divider | 350 / 420 ps | met: latest core register 341.6 ps (min 249.6, mean 286.0), divided clock latest 294.6 ps, at SS with extracted parasitics (route-m: 362.0) | route-u, `make check-insertion` |
+| skew at port registers | 5% of the period (55.6 ps) | met: 44.4 ps from the mean (route-m: 32.7) | signoff-u |
+| clock-pin slew at TT | 60 ps | met: 50.8 ps at the worst of 10,882 clock pins (route-m: 3 pins at 61.0) | signoff-u |
+| data-pin slew, load and fanout | Liberty's limits (320 ps) | met at every corner, every port buffered | signoff-u |
+| routing | no violation | no violation: the router ends with none and sign-off's routing check finds none | route-u, signoff-u |
+| GDS, DRC and LVS | clean | sign-off's drc and lvs pass (fakeram macros as black boxes) | signoff-u |
+| dual-load throughput | at least 2,000 loads per 1,000 cycles | 2,000 | bench `+test=workload`, signoff-u |
+| load plus store commit throughput | at least 2,000 per 1,000 cycles | 2,000 | bench `+test=workload`, signoff-u |
+| isolated narrow stores (a limit of the unmasked macros) | reported | 500 per 1,000 cycles | bench `+test=workload`, signoff-u |
+| coverage | 90% of lines and branches | 99.7% / 99.4% | signoff-u |
+| idle standard-cell power over 1,000 idle cycles, judged at TT | at most 15% of the workload's | 13.9% at TT (2.160 of 15.538 mW, extracted parasitics); at SS, not judged, the same windows give 26.1% on route-t, where leakage at 100 C dominates the idle window | route-u `make check-idle`, route-t `make idle-ss` |
+| SLVT share of instances | at most 32% | 13.2% (10,350 of 78,596) | route-u, `make check-slvt` |
+| static IR drop per rail | 3% | fails: 5.45% on VDD (34.4 mV), 5.39% on VSS, fed at all 164 supply pins of each net, at the kit's macro power (66.11 mW in all) | signoff-u |
+| M6 / M7 strap track share | at most 15% / 25% | 14.2% / 25.0% | route-u, `make check-straps` |
+| outline and starting utilization | 1.2:1 at 48%, die at most 55,600 um2 | 1.2000:1, 48.42%, 256.932 x 214.110 um (55,012 um2) | route-u, `make check-outline`, signoff-u |
+| scan | 12 chains | 12 chains of 906 or 907 flip-flops; 1,035 shifts through every chain pass on the final netlist | route-u, `make check-scan` |
+| hand-off views | built and held to the committed ones | LEF, late and early Liberty at SS and FF and both SDC files match (sign-off's rebuilt, in release-u after route-u's views were committed; signoff-u had failed it on route-tx's views); each model within 2.0 ps of the block at its ports, early and late arcs | release-u, route-u `make compare-views` |
+| size | reported (the requirements' 50,000 cells was an estimate) | 71,248 cells from synthesis at `SQ_DEPTH` 16 as sign-off counts them; 78,596 placed cells in the final database | signoff-u |
+| no shape on M8, M9, V7, V8 | none | none among 1,152,172 shapes of the final GDS | route-u, `make check-gds` |
 
 ## Pictures
 
@@ -94,32 +89,32 @@ Closed:
   lock, design, bench, mutant and coverage checks pass (coverage 99.7% of lines and 99.4% of branches).
 - Size is reported, not a target: the requirements' 50,000 cells was an estimate, and at `SQ_DEPTH` 16 the
   frozen RTL synthesizes to about 71,000 standard cells with nothing padded or cut.
-- The full flow to a routed GDS on the seven-metal stack from a clean checkout, `make signoff` once from an
-  empty build folder (route-m, on the flow of f95b911), with stage rules that follow their inputs' content
-  (runs/make-stamps.rst). It repeats exactly at its pinned thread counts: route-m's clean build on a new machine
-  gave every figure of its first build. The flow at HEAD has not yet run as one clean `make signoff`.
+- The full flow to a routed GDS on the seven-metal stack from a clean checkout: `make signoff` once from an
+  empty build folder on commit e9b3f93 (route-u, 3 h 34 min, runs/route-u.rst), with stage rules that follow
+  their inputs' content (runs/make-stamps.rst). It repeats exactly at its pinned thread counts: route-u
+  repeated route-t's figures through the route stage and the cell swaps.
 - Routing: no violation. The stacked data macros stand 0.576 um apart.
-- Setup and hold at every corner in both modes (signoff-tx). The ECO swaps data-path cells to SLVT, clocks
+- Setup and hold at every corner in both modes (signoff-u). The ECO swaps data-path cells to SLVT, clocks
   the registers still short of setup later (five BUFx2 ahead of 20 flush registers of the store-address pipe,
   which were short by up to 30.0 ps), and repairs hold with delay cells on the routed database.
-- Clock-pin slew: the worst of 10,882 clock pins at 50.8 ps at TT against 60 (signoff-tx; route-m 61.0). Leaf
+- Clock-pin slew: the worst of 10,882 clock pins at 50.8 ps at TT against 60 (signoff-u; route-m 61.0). Leaf
   buffers stand in the middle of their registers, far-sink buffers are BUFx4, and the route stage holds every
   clock cell in place through its repair rounds, so the tree that the detailed router builds is the one
   judged at the tree stage (runs/route-t.rst).
 - Insertion delay: 341.6 ps to the latest core register at SS against 350 and 294.6 ps through the divider
-  against 420 (`make check-insertion`, route-tx; route-m 362.0). Register-enable gates whose registers come
+  against 420 (`make check-insertion`, route-u; route-m 362.0). Register-enable gates whose registers come
   past the 340 ps ceiling take their clock one level up the ungated tree.
-- Skew at port registers: 44.4 ps against 55.6 (signoff-tx), with the L2 link's clock gates on a branch of
+- Skew at port registers: 44.4 ps against 55.6 (signoff-u), with the L2 link's clock gates on a branch of
   their own from the root cluster and wide gates balanced branch by branch (runs/tree-e.rst).
 - The ECO on the routed database (`make eco`): clock pins over their targets (nothing to do on route-t),
   setup by SLVT swaps and then by later capture clocks, hold by delay cells. Its incremental detailed routes
-  run without the tree's non-default rules and retry a DRT-1231 stop (route-tx routed both with no violation).
+  run without the tree's non-default rules and retry a DRT-1231 stop (route-u routed both with no violation).
 - Data-pin slew, load and fanout at every corner: repair at global route keeps 35% of each limit in hand and
   runs again after the setup rounds (route-k: 27 pins over at SS).
 - Hold at scan inputs: the chains are stitched again by clock branch after the tree, and hold is repaired with
   the kit's delay cells before routing.
 - Every port is buffered, `scan_in[0]` included.
-- Idle power: 13.9% of the workload's standard-cell power at TT (limit 15%, route-tx).
+- Idle power: 13.9% of the workload's standard-cell power at TT (limit 15%, route-u).
 - The hand-off views (`make views`): GDS, LEF abstract, late and early Liberty at SS and FF (the earliest
   clock-to-output in the early models, read with `read_liberty -min`), netlists, SPEF and SDC, with the
   committed LEF, models and SDC held to the rebuilt ones by sign-off and each model within 2.0 ps of the block
@@ -131,22 +126,48 @@ Closed:
 
 Open (each failure of sign-off is a row of signoff/pending):
 
-- Static IR drop: 5.45% on VDD and 5.39% on VSS against 3% (signoff-tx, and the same on signoff-t), fed at every
+- Static IR drop: 5.45% on VDD and 5.39% on VSS against 3% (signoff-u, and the same on signoff-tx and signoff-t), fed at every
   supply pin, at the kit's macro power (66.11 mW). The drop lies along the straps at their shares (M6 14.2%, M7 25.0%). 3% would need
   about 2.6 times the M7 metal, about 66% of its tracks (runs/grid-c.rst), so the requirements conflict here.
   Three attempts are recorded: route-m's grid fed at the M7 ends (12.6% at the old macro power, 6.8%/7.6% at the
-  corrected one), the grid at its shares fed at every pin (route-q 5.6%/5.5%), and the same on route-t and route-tx.
+  corrected one), the grid at its shares fed at every pin (route-q 5.6%/5.5%), and the same on route-t, route-tx and route-u.
 - The clock ECO's gate lift has never been routed. Run eco-c gave the stage targets below route-tx's figures
   (49 ps and 336 ps) on a copy of its database: seven edits, two of them registers hung on a nearby leaf net,
   routed with no violation, the latest register went from 341.6 to 330.2 ps, and sign-off's slack and clocks
   checks passed, but the worst clock pin ended at 51.2 ps against its 49 ps target, since the stage judges on
   placement estimates and does not iterate on the routed figures (runs/eco-c.rst). The setup ECO's later
   capture clocks do not check the insertion ceiling, and a clock ECO run after them can take part of them back.
-- Release 1.1 has not been made: it needs one clean-checkout `make signoff` of its commit and a `--release` run
-  on that database.
 - CI took 1,663 s (28 minutes) on the landing of e9b3f93 against its aim of 20 minutes, most of it in the
   first timing-driven iteration of global placement (see Use).
 - Flat timing across a hierarchy does not apply: the block is one level.
+
+## Release 1.1
+
+Release 1.1 is the commit that added this section, which carries no tag in the repository. Since release 1.0 the flow
+moves leaf clock buffers to the middle of their registers, uses BUFx4 far-sink buffers, hangs late
+register-enable gates one level up the tree and holds the clock cells through the route stage's repairs.
+`make eco` mends clock pins, clocks short capture registers later and repairs hold with delay cells, all on the
+routed database. The supply grid stands at its track shares and is fed at every supply pin, the macros draw
+their models' power, and the hand-off adds early Liberty models beside the late ones. The views stage no
+longer repeats sign-off's power and drop run, so a clean `make signoff` now takes 3 h 34 min (431 minutes
+before).
+
+Its build is run route-u: `make signoff` in a clean clone of commit e9b3f93 with an empty build folder, which
+ran without a stop. A 4-thread run shared the machine during its first hour. Its sign-off step (signoff-u)
+ended SIGNOFF FAIL, since the committed views were still route-tx's. They lie up to 2.73 ps from route-u's at
+the ports, so rebuilt and the two model faults failed, and ir was open. Commit a26af02 took route-u's views.
+From e9b3f93 to the release commit the committed views, the pending row, the documents, the run records and
+two report scripts changed, and flow/eco_clock.tcl, whose insertion target became settable with the same
+default. None of these changes touches the build. release-u ran in route-u's clone brought to a26af02, and
+after it only the README, the integration notes and the run records changed.
+
+| run | commit | verdict |
+|---|---|---|
+| signoff-u, the sign-off step of route-u's `make signoff` | e9b3f93 | SIGNOFF FAIL: 28 checks pass; rebuilt and faults fail on route-tx's committed views; ir open |
+| release-u, `signoff run signoff/lsu.toml --release` on route-u's database | a26af02 | SIGNOFF FAIL: 30 checks pass, rebuilt, faults and record among them; ir fails on its row of signoff/pending; frozen, antenna and levels have nothing to judge |
+
+Nothing is signed off, since only SIGNOFF PASS would be. The static IR drop (5.45% on VDD and 5.39% on VSS
+against 3%) is open, and its row in signoff/pending gives the cause and the bound.
 
 ## Release 1.0
 
@@ -209,5 +230,5 @@ cheaper or placed elsewhere.
 | `make views` | the hand-off views (GDS, LEF abstract, late and early Liberty at SS and FF, netlists, SPEF, SDC), one session a corner, checked against the block; `make views-update` copies the committed ones; `make power-report` adds the power and drop reports from the last sign-off run |
 | `make pictures`, `make images` | the floorplan, clock-tree and congestion pictures, and their copies in doc/images |
 | `make own-checks` | the project's own checks: `check-scan`, `four-state`, `check-idle`, `check-gds`, `check-straps`, `check-slvt`, `check-outline`, `check-insertion`; `make idle-ss` reports the idle ratio at SS too |
-| `make signoff` | everything from the sources to the GDS and views (both corners' sessions side by side), then `signoff run` beside the own checks, then `make power-report` (hours) |
+| `make signoff` | everything from the sources to the GDS and views (both corners' sessions side by side), then `signoff run` beside the own checks, then `make power-report` (3 h 34 min on route-u) |
 | `make macro-power` | each macro's power in the last sign-off run against the specification's figure |
