@@ -15,7 +15,7 @@ half's pair facing a 20 um channel, the tag copies at the north edge of the west
 copies near the west edge. doc/images/clock.png shows route-t's clock tree and congestion.png the global
 router's map.
 
-**The block is not signed off.** Release 1.1 is the commit that added its section below. Its build, run route-u, is one
+**The block is not signed off.** Release 1.1 is commit 3fb8e3e. Its build, run route-u, is one
 `make signoff` in a clean clone of commit e9b3f93 with an empty build folder, which took 3 h 34 min
 (runs/route-u.rst). With the release bars on that database (release-u) sign-off ends SIGNOFF FAIL on the static IR drop alone, and the other 30 checks pass.
 Setup and hold are met at every corner in both modes, every clock pin is at or under 50.8 ps at TT, the
@@ -143,7 +143,7 @@ Open (each failure of sign-off is a row of signoff/pending):
 
 ## Release 1.1
 
-Release 1.1 is the commit that added this section, which carries no tag in the repository. Since release 1.0 the flow
+Release 1.1 is commit 3fb8e3e, which carries no tag in the repository. Since release 1.0 the flow
 moves leaf clock buffers to the middle of their registers, uses BUFx4 far-sink buffers, hangs late
 register-enable gates one level up the tree and holds the clock cells through the route stage's repairs.
 `make eco` mends clock pins, clocks short capture registers later and repairs hold with delay cells, all on the
