@@ -673,12 +673,13 @@ first.
 
 Idle over busy standard-cell power: SS 26.1%, TT 14.1% (run route-u).
 
-The idle ratio is judged at TT by ``make check-idle``, which reads 13.9% on
-route-u (2.160 of 15.538 mW), within the specification's 15%. It takes
-OpenSTA's power report in a session of its own, and the table above, summed
-instance by instance in ``make power-report``'s sessions, gives 14.1% from the
-same windows. At SS, where leakage at 100 C dominates the idle window, the same
-windows give a higher ratio.
+The idle ratio is judged at TT by ``make check-idle``, which reads 14.1% on
+route-u (2.228 of 15.787 mW), within the specification's 15%, the same ratio
+as the table above. The check times the clock tree as built. Until commit
+CHECK_COMMIT it timed the clocks as ideal, so that register clock pins saw no
+input slew, and read 13.9% (2.160 of 15.538 mW) on the same database. At SS,
+where leakage at 100 C dominates the idle window, the same windows give a
+higher ratio.
 
 The macros have typical-only Liberty views, so the macro rows are estimates. The
 totals and the IR drop below include the macros, so they are estimates too.

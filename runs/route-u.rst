@@ -172,3 +172,32 @@ other check passes. ``make power-report VIEWS_RUN=route-u`` and ``make
 macro-power VIEWS_RUN=route-u`` then ran on signoff-u's results (the power
 report's worst drop now read from the node voltages, 5.45% and 5.39% as
 sign-off), and their tables are in the integration notes.
+
+Idle power with propagated clocks
+=================================
+
+The power report's table gives an idle ratio of 14.1% at TT where ``make
+check-idle`` read 13.9%. The check read the functional constraints without
+propagating the clocks, so on a database with a tree every register clock pin
+was timed with an ideal edge and drew less internal power. The check now
+propagates the clocks once a tree exists, and on route-u it reads the power
+report's figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check-idle at TT
+     - busy (mW)
+     - idle (mW)
+     - ratio
+   * - ideal clocks (in route-u's make signoff)
+     - 15.538
+     - 2.160
+     - 13.9%
+   * - propagated clocks
+     - 15.787
+     - 2.228
+     - 14.1%
+
+The clock group moves most (6.477 to 6.766 mW busy). The limit is 15%, so
+the verdict stays a pass.

@@ -16,6 +16,11 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
     incr clock_buffers
   }
 }
+# a built tree is timed as built, so that clock pins see their real slews
+if {$clock_buffers > 0} {
+  set_propagated_clock [all_clocks]
+}
+
 set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {

@@ -51,7 +51,7 @@ a typical-only timing model, so paths through them are estimates in every timing
 | load plus store commit throughput | at least 2,000 per 1,000 cycles | 2,000 | bench `+test=workload`, signoff-u |
 | isolated narrow stores (a limit of the unmasked macros) | reported | 500 per 1,000 cycles | bench `+test=workload`, signoff-u |
 | coverage | 90% of lines and branches | 99.7% / 99.4% | signoff-u |
-| idle standard-cell power over 1,000 idle cycles, judged at TT | at most 15% of the workload's | 13.9% at TT (2.160 of 15.538 mW, extracted parasitics); at SS, not judged, the same windows give 26.1% on route-t, where leakage at 100 C dominates the idle window | route-u `make check-idle`, route-t `make idle-ss` |
+| idle standard-cell power over 1,000 idle cycles, judged at TT | at most 15% of the workload's | 14.1% at TT (2.228 of 15.787 mW, extracted parasitics, clocks propagated; 13.9% in route-u's own run, whose check still timed ideal clocks); at SS, not judged, the same windows give 26.1% on route-t, where leakage at 100 C dominates the idle window | route-u `make check-idle`, route-t `make idle-ss` |
 | SLVT share of instances | at most 32% | 13.2% (10,350 of 78,596) | route-u, `make check-slvt` |
 | static IR drop per rail | 3% | fails: 5.45% on VDD (34.4 mV), 5.39% on VSS, fed at all 164 supply pins of each net, at the kit's macro power (66.11 mW in all) | signoff-u |
 | M6 / M7 strap track share | at most 15% / 25% | 14.2% / 25.0% | route-u, `make check-straps` |
@@ -114,7 +114,8 @@ Closed:
 - Hold at scan inputs: the chains are stitched again by clock branch after the tree, and hold is repaired with
   the kit's delay cells before routing.
 - Every port is buffered, `scan_in[0]` included.
-- Idle power: 13.9% of the workload's standard-cell power at TT (limit 15%, route-u).
+- Idle power: 14.1% of the workload's standard-cell power at TT (limit 15%, route-u, with the tree's clocks
+  propagated).
 - The hand-off views (`make views`): GDS, LEF abstract, late and early Liberty at SS and FF (the earliest
   clock-to-output in the early models, read with `read_liberty -min`), netlists, SPEF and SDC, with the
   committed LEF, models and SDC held to the rebuilt ones by sign-off and each model within 2.0 ps of the block
