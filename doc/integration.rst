@@ -676,7 +676,7 @@ Idle over busy standard-cell power: SS 26.1%, TT 14.1% (run route-u).
 The idle ratio is judged at TT by ``make check-idle``, which reads 14.1% on
 route-u (2.228 of 15.787 mW), within the specification's 15%, the same ratio
 as the table above. The check times the clock tree as built. Until commit
-CHECK_COMMIT it timed the clocks as ideal, so that register clock pins saw no
+d472521 it timed the clocks as ideal, so that register clock pins saw no
 input slew, and read 13.9% (2.160 of 15.538 mW) on the same database. At SS,
 where leakage at 100 C dominates the idle window, the same windows give a
 higher ratio.
