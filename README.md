@@ -168,7 +168,9 @@ after it only the README, the integration notes and the run records changed.
 | release-u, `signoff run signoff/lsu.toml --release` on route-u's database | a26af02 | SIGNOFF FAIL: 30 checks pass, rebuilt, faults and record among them; ir fails on its row of signoff/pending; frozen, antenna and levels have nothing to judge |
 
 Nothing is signed off, since only SIGNOFF PASS would be. The static IR drop (5.45% on VDD and 5.39% on VSS
-against 3%) is open, and its row in signoff/pending gives the cause and the bound.
+against 3%) is open, and its row in signoff/pending gives the cause and the bound. After the release,
+`make check-idle` was changed to time the built tree with propagated clocks. On route-u it then reads
+14.1% where the release's own run read 13.9%, and it still passes (runs/route-u.rst).
 
 ## Release 1.0
 
