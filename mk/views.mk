@@ -1,6 +1,7 @@
 VIEWS := $(FLOW_BUILD)/views
 VIEWS_CHECKED ?= views
-VIEWS_RUN ?= route-t
+# the run named in the power reports, the checkout's commit unless given
+VIEWS_RUN ?= commit $(shell git rev-parse --short HEAD)
 COMPARE_CORNERS ?= ss ff
 COMMITTED_VIEWS := lsu.lef lsu_ss.lib lsu_ss_early.lib lsu_ff.lib lsu_ff_early.lib lsu_func.sdc lsu_shift.sdc
 
@@ -37,11 +38,11 @@ power-report:
 	  grep '^power_report:' $(FLOW_BUILD)/logs/views_power_$$corner.log; \
 	done
 	python3 scripts/power_report.py --signoff $(SIGNOFF_OUT) --windows $(VIEWS)/power --lef $(VIEWS)/lsu.lef \
-	  --run $(VIEWS_RUN) --out $(VIEWS)/lsu_power.rst
+	  --run '$(VIEWS_RUN)' --out $(VIEWS)/lsu_power.rst
 
 # each macro's power in the last sign-off run against the specification's figure for the drop check
 macro-power:
-	python3 scripts/macro_power.py $(SIGNOFF_OUT) --run $(VIEWS_RUN) --out $(VIEWS)/macro_power.rst
+	python3 scripts/macro_power.py $(SIGNOFF_OUT) --run '$(VIEWS_RUN)' --out $(VIEWS)/macro_power.rst
 
 # the committed views from the last build, which sign-off's rebuilt check then holds to it
 views-update:
