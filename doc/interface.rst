@@ -698,11 +698,22 @@ per beat and gets one back in every cycle with ``l2_req_credit`` high.
      - doublewords 2\ *k* and 2\ *k*\ +1 of the line in beat *k*
 
 The four beats of a writeback are sent in order, back to back as credits allow,
-with no other request between them. A writeback has no response. The writeback
-of a dirty victim is sent before the read for the line that replaces it, and a
-read for a line whose writeback is still in the LSU's buffer is sent after that
-writeback. The L2 must keep request order, so a read after a writeback of the
-same line returns the written data. At most one read is outstanding per id.
+with no other request between them. A writeback has no response. The L2 must
+keep request order, so a read after a writeback of the same line returns the
+written data. At most one read is outstanding per id.
+
+A writeback is pending from the cycle after its miss reserves the victim's way
+until its last beat is sent. While it is pending, no read of a line in the
+victim's set is sent, whichever of the two misses reserved its way first. The
+writeback of a dirty victim is therefore sent before the read for the line that
+replaces it, before any read for the victim line itself, and before every other
+read of that set that had not been sent when the writeback became pending. A
+read of another set may be sent before or after a pending writeback.
+
+A load accepted in cycle t that misses and allocates a miss entry without
+waiting reserves its way in cycle t+6. If its victim is dirty, a read of the
+same set that is not on the port by cycle t+7 appears after the last beat of the
+writeback.
 
 Responses
 ---------
@@ -976,6 +987,11 @@ Requests that meet
    * - miss to a dirty line that another miss of its set has just evicted
      - the miss takes its own entry, and its read is sent after the last
        writeback beat, so the L2 returns the written data
+   * - read of a set while a writeback of another line of that set is pending,
+       with either miss reserving its way first
+     - the read is sent after the last writeback beat
+   * - read of one set and a pending writeback of another
+     - the order is free
    * - store commit to a set with an eviction in progress
      - waits until the eviction ends
    * - misses to one line in one cycle (both pipes, commit)

@@ -1341,7 +1341,9 @@ reference model that keeps memory in program order. Each run prints
    * - ``+test=miss``
      - misses, dirty victims, credit starvation, same-cycle misses to one line,
        two pending misses in one set, accesses to a victim line during a refill,
-       reloads of an evicted dirty line against its writeback
+       reloads of an evicted dirty line against its writeback, reads of a set
+       against a writeback of another of its lines in both reservation orders,
+       with credits returned while the victim is read out
    * - ``+test=commit``
      - retired stores draining under dual-load traffic, narrow stores to
        different doublewords, commit retry, a miss reserving the committed way

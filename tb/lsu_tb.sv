@@ -521,6 +521,10 @@ int   l2_last_beat_next [logic [43:6]];
 int   l2_error_end [logic [43:6]];
 int   l2_reads_seen;
 int   l2_line_reads [logic [43:6]];
+int   l2_read_at [logic [43:6]];
+int   l2_writeback_at [logic [43:6]];
+int   l2_writeback_end [logic [43:6]];
+logic [1:0] l2_line_id [logic [43:6]];
 int   l2_writebacks_seen;
 bit   l2_dirty [logic [43:6]];
 
@@ -1501,12 +1505,16 @@ function automatic void l2_cycle();
                 l2_wb_line = l2_req_addr;
                 l2_wb_next = 1;
                 l2_writebacks_seen++;
+                l2_writeback_at[l2_req_addr] = cycle;
+                l2_line_id[l2_req_addr] = l2_req_id;
             end else begin
                 if (!l2_wb_open || l2_req_addr != l2_wb_line || int'(l2_req_beat) != l2_wb_next)
                     fail($sformatf("writeback beat %0d of line %h out of order", l2_req_beat, l2_req_addr));
                 l2_wb_next++;
-                if (l2_wb_next == 4)
+                if (l2_wb_next == 4) begin
                     l2_wb_open = 1'b0;
+                    l2_writeback_end[l2_req_addr] = cycle;
+                end
             end
         end else begin
             if (l2_wb_open)
@@ -1522,6 +1530,8 @@ function automatic void l2_cycle();
             l2_id_busy[l2_req_id] = 1'b1;
             l2_line_busy[l2_req_addr] = 1;
             l2_reads_seen++;
+            l2_read_at[l2_req_addr] = cycle;
+            l2_line_id[l2_req_addr] = l2_req_id;
             if (l2_line_reads.exists(l2_req_addr))
                 l2_line_reads[l2_req_addr]++;
             else
@@ -3192,6 +3202,9 @@ task automatic test_miss();
     // a reload of a dirty victim's line against its writeback
     cycle_limit = cycle + 60000;
     reload_race_cases();
+
+    // reads of a set held behind a writeback of another of its lines, in both reservation orders
+    set_order_cases();
 endtask
 
 // fill the ways of a set in order, one fill at a time, so that the first line is the victim
@@ -3343,6 +3356,136 @@ task automatic reload_race_cases();
         if (reloads == 0)
             fail($sformatf("bench: no load of a victim line missed in credit mode %0d", mode));
     end
+endtask
+
+// reads and a writeback of one set
+
+// in a set filled in order, every way but clean_way made dirty and victim_way made the pseudo-LRU victim
+task automatic dirty_but_one(input int set, input int clean_way, input int victim_way);
+    for (int way = 0; way < 8; way++)
+        if (way != clean_way) begin
+            void'(store(1 + way, set * 64 + 8 * way, 2'd3));
+            lru_touch(set_tree[set], way);
+        end
+    wait_quiet();
+    make_victim(set, victim_way, 1'b1);
+endtask
+
+// The load of page 10 was accepted in cycle accepted and reserved way evicted in accepted + 6, so a read of page 9's line
+// on the port from accepted + 8 on must follow the last beat of the victim's writeback.
+function automatic int check_set_order(input int set, input int evicted, input int accepted, input string what);
+    logic [43:6] read_line;
+    logic [43:6] victim_line;
+    read_line = {page_ppn[9], 6'(set)};
+    victim_line = {page_ppn[1 + evicted], 6'(set)};
+    if (!l2_read_at.exists(read_line) || !l2_writeback_at.exists(victim_line) || l2_read_at[read_line] < accepted
+        || l2_writeback_at[victim_line] < accepted)
+        fail($sformatf("bench: %s: no read of line %h or no writeback of line %h", what, read_line, victim_line));
+    if (l2_line_id[read_line] != 2'd1 || l2_line_id[victim_line] != 2'd0)
+        fail($sformatf("bench: %s: read with id %0d and writeback with id %0d, expected 1 and 0", what,
+                       l2_line_id[read_line], l2_line_id[victim_line]));
+    if (trace)
+        $display("%0d %s: eviction accepted in cycle %0d, read in %0d, writeback in %0d to %0d", cycle, what, accepted,
+                 l2_read_at[read_line], l2_writeback_at[victim_line], l2_writeback_end[victim_line]);
+    if (l2_read_at[read_line] >= accepted + 8 && l2_read_at[read_line] <= l2_writeback_end[victim_line])
+        fail($sformatf("%s: read of line %h in cycle %0d, before the last beat of the writeback of line %h in cycle %0d",
+                       what, read_line, l2_read_at[read_line], victim_line, l2_writeback_end[victim_line]));
+    return l2_read_at[read_line] >= accepted + 8 ? l2_writeback_at[victim_line] : -1;
+endfunction
+
+// A read waits in entry 1 for credits, and a later miss of its set into entry 0 evicts dirty way 0. The credits come
+// back credit_delay cycles after that miss is accepted, in some cases while the victim is still being read out.
+task automatic later_writeback_case(input int set, input int credit_delay, inout int spare, inout int windows);
+    int primes [$];
+    int a;
+    int c;
+    int start;
+    int writeback_at;
+    logic [43:6] line;
+
+    dirty_but_one(set, 5, 5);
+
+    // three credits owed for answered reads, the fourth spent on a slow read in entry 0
+    l2_credit_hold_until = NEVER;
+    l2_process_held = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+        line = {page_ppn[2 + spare % 8], 6'(36 + spare / 8)};
+        if (k == 3) begin
+            start = cycle;
+            while (!all_done(primes)) begin
+                if (cycle - start > 500)
+                    fail("bench: reads for the credits not answered");
+                step();
+            end
+            l2_latency_next[line] = 60;
+        end
+        primes.push_back(load(2 + spare % 8, (36 + spare / 8) * 64 + 8 * k, 2'd3));
+        spare++;
+    end
+    a = primes[3];
+    start = cycle;
+    while (l2_lsu_credits != 0) begin
+        if (cycle - start > 500)
+            fail("bench: request credits not used up");
+        step();
+    end
+
+    void'(load(9, set * 64, 2'd3));
+    wait_done(a);
+    c = load(10, set * 64 + 8, 2'd3);
+    wait_accepted(c);
+    l2_credit_hold_until = prog[c].issue_cycle + credit_delay;
+    wait_quiet();
+    l2_process_held = 1'b0;
+    writeback_at = check_set_order(set, 0, prog[c].issue_cycle,
+                                   $sformatf("writeback reserved after the read (set %0d, credits after %0d)", set, credit_delay));
+
+    // a credit returned in cycle c can carry a request on the port in cycle c + 4
+    if (writeback_at > l2_credit_hold_until + 4)
+        windows++;
+endtask
+
+// A miss into entry 0 evicts dirty way 3, and a miss of another line of the set into entry 1 follows delay cycles
+// later, taking clean way 0 while credits flow.
+task automatic earlier_writeback_case(input int set, input int delay, inout int windows);
+    int b;
+    int c;
+    int writeback_at;
+
+    dirty_but_one(set, 0, 3);
+    c = load(10, set * 64 + 8, 2'd3);
+    b = load(9, set * 64, 2'd3);
+    prog[b].issue_after = NEVER;
+    wait_accepted(c);
+    prog[b].issue_after = prog[c].issue_cycle + delay;
+    wait_quiet();
+    writeback_at = check_set_order(set, 3, prog[c].issue_cycle,
+                                   $sformatf("writeback reserved before the read (set %0d, delay %0d)", set, delay));
+
+    // the read's miss reserved its way in its acceptance cycle + 6, before the writeback's first beat
+    if (prog[b].issue_cycle + 8 < writeback_at)
+        windows++;
+endtask
+
+task automatic set_order_cases();
+    int sets [$];
+    int spare;
+    int windows;
+
+    for (int set = 48; set < 64; set++)
+        sets.push_back(set);
+    fill_ways_in_order(sets);
+    spare = 0;
+    windows = 0;
+    for (int k = 0; k < 8; k++)
+        later_writeback_case(48 + k, 2 + 2 * k, spare, windows);
+    if (windows == 0)
+        fail("bench: no read was held with credits back before a writeback reserved after it");
+    windows = 0;
+    for (int k = 0; k < 8; k++)
+        earlier_writeback_case(56 + k, 1 + k, windows);
+    if (windows == 0)
+        fail("bench: no read reserved its way before the first beat of a writeback reserved before it");
 endtask
 
 // store commit
