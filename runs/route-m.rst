@@ -212,7 +212,7 @@ power, parasitics, corners, macros, exceptions, constrained, sdc, goals and
 faults. Each failing item is a row of signoff/pending. The mutants check
 passed with one survivor in its notes, the read-ordering pair of the miss unit
 (``miss_unit.read_order[1].pair[0]``), the survivor that the RTL freeze record
-explains.
+explains. The miss run has caught it since commit 61bab8b.
 
 .. list-table:: Sign-off's figures (report.json of signoff-m)
    :header-rows: 1

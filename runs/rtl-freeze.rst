@@ -48,8 +48,50 @@ Code that no run reaches, and why:
      - A dropped store and a two-store commit in the same cycle. No run drops
        a store while a pair commits beside it.
 
-Two mutants of the draw survive while the bars are met. The read-ordering pair
-of the miss unit (``read_order[1].pair[0]``) only orders a read behind a
-writeback of another line of the same set, an order that the interface leaves
-free, so no test written from the specification can see it. The earlier
-pipe-0 clock-gate linger survivor is no longer drawn after the gating change.
+One mutant of the draw survived at the freeze, in the read-ordering pair of the
+miss unit (``read_order[1].pair[0]``). It drops the update of the pair's
+same-set flag when entry 0 reserves its way after entry 1, so a read of entry 1
+no longer waits for a writeback of its set from entry 0. The interface then
+gave only the same-line order, and no run showed the difference at the ports.
+The earlier pipe-0 clock-gate linger survivor is no longer drawn after the
+gating change.
+
+The requests section of the interface's L2 link now states the order that the
+RTL keeps between reads and writebacks of one set, in both reservation orders.
+Since commit 61bab8b the miss run holds a read in entry 1 by withholding request
+credits, lets a later load of the same set evict a dirty line into entry 0, and
+returns the credits at one of eight delays after that load is accepted. Six of
+the delays fall while the victim's tag and data are still being read, before its
+writeback can start. A second sweep covers the other reservation order with
+credits flowing. With the mutant applied to a copy of the RTL, the read leaves
+as soon as the credits return and the run fails::
+
+    BENCH FAIL writeback reserved after the read (set 49, credits after 4): read of
+    line 26a4024271 in cycle 42242, before the last beat of the writeback of line
+    2684004071 in cycle 42257
+
+``signoff run signoff/lsu.toml --only lock,design,bench,mutants,coverage`` on
+61bab8b passed with no survivor in the mutants notes. Mutant 107 is caught by
+``test=miss`` with the line above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - bench
+     - mutants, all modules
+     - mutants, control logic
+     - coverage, lines and branches
+   * - d93d2ef (freeze)
+     - 15 of 15
+     - 30 of 30
+     - 19 of 20, ``read_order[1].pair[0]`` survives
+     - 99.7%, 99.4%
+   * - 61bab8b
+     - 15 of 15
+     - 30 of 30
+     - 20 of 20
+     - 99.7% (1,088 of 1,091), 99.4% (669 of 673)
+
+The new cases add about 5,900 cycles to the miss run (46,099 cycles in all).
+The netlist runs of the gatesim check were not repeated with them.
