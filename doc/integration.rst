@@ -491,6 +491,13 @@ Every minimum delay is 0. Inputs are driven by a BUFx4_ASAP7_75t_L and every
 output carries 5 fF. Clock uncertainty is 30 ps for setup and 8 ps for hold, with
 5% derates on cells and wires and 10% on the macros.
 
+Hold inside the block has at least 5.2 ps of slack at FF in both modes, after
+the 8 ps uncertainty (signoff-u). A chip-level run that times the block flat,
+from its netlist and SPEF, puts the chip's own clock arrival and derates on the
+block's register-to-register paths and can read their hold a few picoseconds
+worse than the block alone. Such a run must report hold on those paths as well
+as at the block's ports.
+
 Power
 =====
 

@@ -281,6 +281,15 @@ table.
      - 0
      - 0
      - not read
+   * - place-h
+     - d93d2ef
+     - global placement with the synthesis buffers kept (run b), legalized
+     - +8.45
+     - 0
+     - not run
+     - not run
+     - not run
+     - 25,680
 
 Sign-off checks that decided something are recorded too: mutants-baseline (the
 mutant check's baseline failing on the flattened RTL, and its fix). grid-a
@@ -311,4 +320,5 @@ repair, and route-tx, the copy whose incremental routes run without the
 tree's non-default rules. eco-c records the clock ECO's first routed edits,
 on a copy of route-tx with targets below its figures. route-u records release 1.1's build, one
 clean-checkout ``make signoff`` of e9b3f93 with its stage times, and its
-sign-off runs signoff-u and release-u.
+sign-off runs signoff-u and release-u. place-h records global placement with the synthesis
+buffers kept, which took 12 minutes against 20.
