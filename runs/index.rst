@@ -290,6 +290,15 @@ table.
      - not run
      - not run
      - 25,680
+   * - route-w (first attempt)
+     - d93d2ef
+     - final, synthesis buffers kept in global placement, stopped in the ECO by a shutdown
+     - -60.64
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
 
 Sign-off checks that decided something are recorded too: mutants-baseline (the
 mutant check's baseline failing on the flattened RTL, and its fix). grid-a
@@ -321,4 +330,5 @@ tree's non-default rules. eco-c records the clock ECO's first routed edits,
 on a copy of route-tx with targets below its figures. route-u records release 1.1's build, one
 clean-checkout ``make signoff`` of e9b3f93 with its stage times, and its
 sign-off runs signoff-u and release-u. place-h records global placement with the synthesis
-buffers kept, which took 12 minutes against 20.
+buffers kept, which took 12 minutes against 20, and route-w that change
+carried to sign-off.

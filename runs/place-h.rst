@@ -52,9 +52,8 @@ the stage took 12 minutes against 20 while the machine was shared. Its
 placement is also the better one for timing, and it legalizes with 0.2% more
 area.
 
-Run b's change is carried to sign-off in run route-w (flow of commit 59985df in
-its own clone, with the rest of the flow unchanged). Its global placement on 8
-threads repeated run b exactly (2,396 iterations, WNS -2.48 ps) and took 13
-minutes beside route-v's clock-tree stage. A change of the placement is adopted
-only once the whole flow has closed on it, so the flow keeps ``remove_buffers``
-until then.
+Run b's change is carried to sign-off in run route-w. Its first attempt, in a
+clone of the change, repeated run b exactly in global placement on 8 threads
+(2,396 iterations, WNS -2.48 ps) and took 13 minutes beside another 8-thread
+run. The flow has kept the synthesis buffers since commit 948dd21, and
+route-w's clean build of that commit judges the change (runs/route-w.rst).

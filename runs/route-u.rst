@@ -201,3 +201,12 @@ report's figure:
 
 The clock group moves most (6.477 to 6.766 mW busy). The limit is 15%, so
 the verdict stays a pass.
+
+A repeat (route-v)
+==================
+
+route-v was a second clean-checkout ``make signoff``, of commit 4d82ced, whose
+only flow change is the power reports' run label. It repeated route-u's
+figures through the route stage (setup WNS -21.99 ps, hold WNS -6.33 ps, setup
+TNS -405.77 ps) and had reached the views stage when the machine was shut
+down. It has no sign-off step and no verdict.
