@@ -3205,6 +3205,9 @@ task automatic test_miss();
 
     // reads of a set held behind a writeback of another of its lines, in both reservation orders
     set_order_cases();
+
+    // the same for every ordered pair of miss entries, behind a second writeback of the set
+    entry_pair_cases();
 endtask
 
 // fill the ways of a set in order, one fill at a time, so that the first line is the victim
@@ -3360,10 +3363,10 @@ endtask
 
 // reads and a writeback of one set
 
-// in a set filled in order, every way but clean_way made dirty and victim_way made the pseudo-LRU victim
-task automatic dirty_but_one(input int set, input int clean_way, input int victim_way);
+// in a set filled in order, the ways set in dirty made dirty and victim_way made the pseudo-LRU victim
+task automatic dirty_ways(input int set, input bit [7:0] dirty, input int victim_way);
     for (int way = 0; way < 8; way++)
-        if (way != clean_way) begin
+        if (dirty[way]) begin
             void'(store(1 + way, set * 64 + 8 * way, 2'd3));
             lru_touch(set_tree[set], way);
         end
@@ -3371,19 +3374,16 @@ task automatic dirty_but_one(input int set, input int clean_way, input int victi
     make_victim(set, victim_way, 1'b1);
 endtask
 
-// The load of page 10 was accepted in cycle accepted and reserved way evicted in accepted + 6, so a read of page 9's line
-// on the port from accepted + 8 on must follow the last beat of the victim's writeback.
-function automatic int check_set_order(input int set, input int evicted, input int accepted, input string what);
-    logic [43:6] read_line;
-    logic [43:6] victim_line;
-    read_line = {page_ppn[9], 6'(set)};
-    victim_line = {page_ppn[1 + evicted], 6'(set)};
+// The evicting miss was accepted in cycle accepted and reserved its way in accepted + 6, so a read of read_line on the
+// port from accepted + 8 on must follow the last beat of the victim's writeback.
+function automatic int check_set_order(input logic [43:6] read_line, input logic [43:6] victim_line, input int read_id,
+                                       input int writeback_id, input int accepted, input string what);
     if (!l2_read_at.exists(read_line) || !l2_writeback_at.exists(victim_line) || l2_read_at[read_line] < accepted
         || l2_writeback_at[victim_line] < accepted)
         fail($sformatf("bench: %s: no read of line %h or no writeback of line %h", what, read_line, victim_line));
-    if (l2_line_id[read_line] != 2'd1 || l2_line_id[victim_line] != 2'd0)
-        fail($sformatf("bench: %s: read with id %0d and writeback with id %0d, expected 1 and 0", what,
-                       l2_line_id[read_line], l2_line_id[victim_line]));
+    if (l2_line_id[read_line] != 2'(read_id) || l2_line_id[victim_line] != 2'(writeback_id))
+        fail($sformatf("bench: %s: read with id %0d and writeback with id %0d, expected %0d and %0d", what,
+                       l2_line_id[read_line], l2_line_id[victim_line], read_id, writeback_id));
     if (trace)
         $display("%0d %s: eviction accepted in cycle %0d, read in %0d, writeback in %0d to %0d", cycle, what, accepted,
                  l2_read_at[read_line], l2_writeback_at[victim_line], l2_writeback_end[victim_line]);
@@ -3403,7 +3403,7 @@ task automatic later_writeback_case(input int set, input int credit_delay, inout
     int writeback_at;
     logic [43:6] line;
 
-    dirty_but_one(set, 5, 5);
+    dirty_ways(set, 8'hDF, 5);
 
     // three credits owed for answered reads, the fourth spent on a slow read in entry 0
     l2_credit_hold_until = NEVER;
@@ -3437,7 +3437,7 @@ task automatic later_writeback_case(input int set, input int credit_delay, inout
     l2_credit_hold_until = prog[c].issue_cycle + credit_delay;
     wait_quiet();
     l2_process_held = 1'b0;
-    writeback_at = check_set_order(set, 0, prog[c].issue_cycle,
+    writeback_at = check_set_order({page_ppn[9], 6'(set)}, {page_ppn[1], 6'(set)}, 1, 0, prog[c].issue_cycle,
                                    $sformatf("writeback reserved after the read (set %0d, credits after %0d)", set, credit_delay));
 
     // a credit returned in cycle c can carry a request on the port in cycle c + 4
@@ -3452,14 +3452,14 @@ task automatic earlier_writeback_case(input int set, input int delay, inout int 
     int c;
     int writeback_at;
 
-    dirty_but_one(set, 0, 3);
+    dirty_ways(set, 8'hFE, 3);
     c = load(10, set * 64 + 8, 2'd3);
     b = load(9, set * 64, 2'd3);
     prog[b].issue_after = NEVER;
     wait_accepted(c);
     prog[b].issue_after = prog[c].issue_cycle + delay;
     wait_quiet();
-    writeback_at = check_set_order(set, 3, prog[c].issue_cycle,
+    writeback_at = check_set_order({page_ppn[9], 6'(set)}, {page_ppn[4], 6'(set)}, 1, 0, prog[c].issue_cycle,
                                    $sformatf("writeback reserved before the read (set %0d, delay %0d)", set, delay));
 
     // the read's miss reserved its way in its acceptance cycle + 6, before the writeback's first beat
@@ -3486,6 +3486,140 @@ task automatic set_order_cases();
         earlier_writeback_case(56 + k, 1 + k, windows);
     if (windows == 0)
         fail("bench: no read reserved its way before the first beat of a writeback reserved before it");
+endtask
+
+// reads and writebacks of one set in every pair of miss entries
+
+// A held read is answered only when the bench frees its entry, so its miss entry stays busy.
+localparam int HELD_LATENCY = 100000;
+
+function automatic string pair_name(input int read_entry, input int writeback_entry, input bit writeback_first, input int set);
+    if (writeback_first)
+        return $sformatf("read in entry %0d, writeback in entry %0d reserved before it (set %0d)", read_entry, writeback_entry, set);
+    return $sformatf("read in entry %0d, writeback in entry %0d reserved after it (set %0d)", read_entry, writeback_entry, set);
+endfunction
+
+function automatic bit read_since(input logic [43:6] line, input int start);
+    return l2_read_at.exists(line) && l2_read_at[line] >= start;
+endfunction
+
+task automatic free_entry(input int seq, input logic [43:6] line);
+    bit found;
+    found = 1'b0;
+    foreach (l2_reads[i])
+        if (l2_reads[i].line == line) begin
+            l2_reads[i].ready_cycle = cycle;
+            found = 1'b1;
+        end
+    if (!found)
+        fail($sformatf("bench: no held read of line %h", line));
+    wait_done(seq);
+endtask
+
+// Three misses of one set take the entries stalled, then reader and writer in the order that writer_first gives. The
+// stalled miss evicts dirty way 5 and keeps the writeback buffer until request credits come back, after the other two
+// have reserved. The writer's dirty victim is then read out while the reader's read has credits.
+task automatic entry_pair_case(input int set, input int reader, input int writer, input bit writer_first, inout int spare);
+    int held [4];
+    logic [43:6] held_line [4];
+    int miss [4];
+    logic [43:6] miss_line [4];
+    int order [3];
+    int stalled;
+    int page;
+    int hold_set;
+    int start;
+    int open_cycles;
+    logic [43:6] victim [4];
+    string what;
+
+    stalled = 0;
+    while (stalled == reader || stalled == writer)
+        stalled++;
+    victim[stalled] = {page_ppn[6], 6'(set)};
+    victim[writer] = {page_ppn[writer_first ? 1 : 2], 6'(set)};
+    what = pair_name(reader, writer, writer_first, set);
+
+    // after way 5, the second miss takes way 0 and the third way 1
+    dirty_ways(set, writer_first ? 8'h21 : 8'h22, 5);
+    start = cycle;
+
+    // every entry busy on a held read, with the four request credits owed
+    l2_credit_hold_until = NEVER;
+    l2_process_held = 1'b1;
+    for (int entry = 0; entry < 4; entry++) begin
+        page = spare % 14;
+        hold_set = 33 + spare / 14;
+        held_line[entry] = {page_ppn[page], 6'(hold_set)};
+        l2_latency_next[held_line[entry]] = HELD_LATENCY;
+        held[entry] = load(page, hold_set * 64 + 8 * (spare % 8), 2'd3);
+        spare++;
+        while (!read_since(held_line[entry], start)) begin
+            if (cycle - start > 500)
+                fail($sformatf("bench: %s: no read for held entry %0d", what, entry));
+            step();
+        end
+        if (l2_line_id[held_line[entry]] != 2'(entry))
+            fail($sformatf("bench: %s: held read with id %0d, expected %0d", what, l2_line_id[held_line[entry]], entry));
+    end
+
+    // each miss allocates the one entry freed for it
+    order = '{stalled, writer_first ? writer : reader, writer_first ? reader : writer};
+    foreach (order[k]) begin
+        free_entry(held[order[k]], held_line[order[k]]);
+        page = order[k] == stalled ? 11 : order[k] == writer ? 10 : 9;
+        miss_line[order[k]] = {page_ppn[page], 6'(set)};
+        miss[order[k]] = load(page, set * 64 + 8 * (page - 9), 2'd3);
+        wait_accepted(miss[order[k]]);
+    end
+    run(8);
+
+    // credits back, the stalled writeback first, then the writer's victim read out
+    l2_credit_hold_until = cycle;
+    open_cycles = 0;
+    while (!(read_since(miss_line[reader], start) && read_since(miss_line[stalled], start)
+             && read_since(miss_line[writer], start))) begin
+        if (cycle - start > 1500)
+            fail($sformatf("bench: %s: reads not sent", what));
+        if (l2_writeback_end.exists(victim[stalled]) && l2_writeback_end[victim[stalled]] >= start && !l2_wb_open
+            && (!l2_writeback_at.exists(victim[writer]) || l2_writeback_at[victim[writer]] < start) && l2_lsu_credits > 0)
+            open_cycles++;
+        step();
+    end
+    foreach (held[entry])
+        if (!prog[held[entry]].done)
+            free_entry(held[entry], held_line[entry]);
+    wait_quiet();
+    l2_process_held = 1'b0;
+    if (trace)
+        $display("%0d %s: %0d cycles with a credit between the writebacks", cycle, what, open_cycles);
+
+    // the reader's read after both writebacks, the stalled entry's read after the writer's
+    void'(check_set_order(miss_line[reader], victim[writer], reader, writer, prog[miss[writer]].issue_cycle, what));
+    void'(check_set_order(miss_line[reader], victim[stalled], reader, stalled, prog[miss[stalled]].issue_cycle,
+                          pair_name(reader, stalled, 1'b1, set)));
+    void'(check_set_order(miss_line[stalled], victim[writer], stalled, writer, prog[miss[writer]].issue_cycle,
+                          pair_name(stalled, writer, 1'b0, set)));
+    if (prog[miss[reader]].issue_cycle + 6 >= l2_writeback_end[victim[stalled]] || open_cycles < 3)
+        fail($sformatf("bench: %s: read reserved too late, or %0d cycles with a credit between the writebacks", what,
+                       open_cycles));
+endtask
+
+// a core reset first, so that sets 8 to 39 are empty
+task automatic entry_pair_cases();
+    int sets [$];
+    int spare;
+
+    core_reset_with_accesses(10);
+    for (int set = 8; set < 32; set++)
+        sets.push_back(set);
+    fill_ways_in_order(sets);
+    spare = 0;
+    for (int writer_first = 0; writer_first < 2; writer_first++)
+        for (int reader = 0; reader < 4; reader++)
+            for (int writer = 0; writer < 4; writer++)
+                if (writer != reader)
+                    entry_pair_case(sets.pop_front(), reader, writer, 1'(writer_first), spare);
 endtask
 
 // store commit
