@@ -1343,7 +1343,9 @@ reference model that keeps memory in program order. Each run prints
        two pending misses in one set, accesses to a victim line during a refill,
        reloads of an evicted dirty line against its writeback, reads of a set
        against a writeback of another of its lines in both reservation orders,
-       with credits returned while the victim is read out
+       with credits returned while the victim is read out, and the same for
+       every ordered pair of miss entries with the writeback waiting behind
+       another writeback of the set
    * - ``+test=commit``
      - retired stores draining under dual-load traffic, narrow stores to
        different doublewords, commit retry, a miss reserving the committed way

@@ -92,6 +92,122 @@ as soon as the credits return and the run fails::
      - 30 of 30
      - 20 of 20
      - 99.7% (1,088 of 1,091), 99.4% (669 of 673)
+   * - 4b7fd80
+     - 15 of 15
+     - 30 of 30
+     - 20 of 20
+     - 99.7% (1,088 of 1,091), 99.4% (669 of 673)
 
-The new cases add about 5,900 cycles to the miss run (46,099 cycles in all).
-The netlist runs of the gatesim check were not repeated with them.
+Read ordering in every pair of entries
+======================================
+
+The cases of 61bab8b place the read in entry 1 and the writeback in entry 0.
+The RTL keeps a same-set flag for each ordered pair of the four entries
+(``read_order[e].pair[f]``), and each flag is updated in two places, when entry
+e reserves its way after entry f and when f reserves after e. Dropping one of
+these 24 updates in a copy of the RTL outside the repository failed the miss
+run of 61bab8b for three of them only. These were both updates of
+``read_order[1].pair[0]`` and the update of ``read_order[3].pair[2]`` when
+entry 3 reserves after entry 2, which an earlier case catches as a read of a
+line before the writeback of its stores.
+
+Since commit 4b7fd80 the miss run ends with 24 more cases, every ordered pair
+of entries in both reservation orders. They start after a core reset, so that
+their sets are empty. Each case first holds all four entries on reads of other
+sets, which the testbench's L2 answers only when the case frees that entry,
+and the four request credits are owed. Three misses of one set then take the
+entries freed for them, one at a time. The first evicts dirty way 5, takes the
+writeback buffer and cannot send its writeback. The read's miss, with a clean
+victim, and the writing miss, with a dirty victim, follow in the order under
+test. When the credits return, the first writeback leaves, and the second
+victim is read out while the read holds a credit, on 13 cycles in every
+case. The read must follow the last beat of both writebacks, and the
+first entry's own read must follow the second writeback. A case also fails if
+its read was not reserved before the first writeback ended, or if it held a
+credit on fewer than three cycles between the two writebacks. A case judges the
+update of ``read_order[reader].pair[writer]`` made by the later of the two
+reservations, and that of the first entry's flag made when the writer
+reserves. The update made when the read reserves after the first miss is not
+judged there, because the first writeback holds the request channel while the
+read waits, but it is judged in the case that has the first miss's entry as
+the writer.
+
+Each of the 24 updates was then dropped in turn in a copy of the RTL, and the
+miss run of 61bab8b and that of 4b7fd80 were run on each. Three of them were
+applied as plain edits of the update's condition, limited to one pair of the
+generate loop. The other 21 were chosen at run time in one copy that carries
+the same edit on every pair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - update dropped
+     - 61bab8b
+     - 4b7fd80
+   * - ``read_order[2].pair[1]``, entry 1 reserving after entry 2
+     - passes
+     - fails
+   * - ``read_order[0].pair[3]``, entry 3 reserving after entry 0
+     - passes
+     - fails
+   * - ``read_order[3].pair[1]``, entry 3 reserving after entry 1
+     - passes
+     - fails
+   * - the other 21 updates, one at a time
+     - 3 fail
+     - 21 fail
+
+The three edits fail with these lines::
+
+    BENCH FAIL read in entry 2, writeback in entry 1 reserved after it (set 8): read of
+    line 26ac02c2c8 in cycle 48294, before the last beat of the writeback of line
+    2688008088 in cycle 48309
+
+    BENCH FAIL read in entry 0, writeback in entry 3 reserved after it (set 10): read
+    of line 26a402424a in cycle 48848, before the last beat of the writeback of line
+    268800808a in cycle 48863
+
+    BENCH FAIL read in entry 3, writeback in entry 1 reserved before it (set 30): read
+    of line 26a402425e in cycle 54506, before the last beat of the writeback of line
+    268400405e in cycle 54521
+
+The first is the check on the first entry's read, in the case of a read in
+entry 0 and a writeback in entry 1 with the first miss in entry 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - miss run
+     - 61bab8b
+     - 4b7fd80
+   * - cycles
+     - 46,099
+     - 55,457
+   * - reads, writebacks
+     - 1,128, 162
+     - 1,504, 192
+   * - dropped flag updates that fail it
+     - 3 of 24
+     - 24 of 24
+
+``signoff run signoff/lsu.toml --only lock,design,bench,mutants,coverage`` on
+4b7fd80 ended SIGNOFF PARTIAL with all five checks passing::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 6 s
+    PASS  bench        15 of 15 items passed, 40 s
+    PASS  coverage     3 of 3 items passed, 47 s
+    PASS  mutants      2 of 2 items passed, 75 s
+
+Its mutant items read 30 of 30 caught (4 others proved equivalent) over all
+modules and 20 of 20 caught (1 others proved equivalent) in control logic.
+Coverage is 99.725% of lines (1,088 of 1,091) and 99.406% of branches (669 of
+673), with the same places unreached as before. Mutant 107 is still caught by
+``test=miss`` with the line of 61bab8b, because those cases run first.
+
+All twelve runs also pass with the new cases at ``SQ_DEPTH`` 24 and 32, built
+from copies of the RTL with that default. The netlist runs of the gatesim
+check were not repeated with them. Credits returned during the victim's
+read-out, and a read reserved during it with credits flowing, are still
+exercised for entries 1 and 0 only, since the new cases hold each writeback
+behind another one in the buffer.
