@@ -299,6 +299,15 @@ table.
      - not read
      - 0
      - not read
+   * - route-w
+     - d93d2ef
+     - final, clean build of 948dd21, stopped by 79 routing violations after the clock ECO
+     - -60.64
+     - -4,006.95
+     - -20.72 (flow, both corners loaded)
+     - not read
+     - 79 after the clock ECO
+     - not read
 
 Sign-off checks that decided something are recorded too: mutants-baseline (the
 mutant check's baseline failing on the flattened RTL, and its fix). grid-a
@@ -331,4 +340,4 @@ on a copy of route-tx with targets below its figures. route-u records release 1.
 clean-checkout ``make signoff`` of e9b3f93 with its stage times, and its
 sign-off runs signoff-u and release-u. place-h records global placement with the synthesis
 buffers kept, which took 12 minutes against 20, and route-w that change
-carried to sign-off.
+carried to a clean build, which stopped in the clock ECO.

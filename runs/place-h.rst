@@ -55,5 +55,6 @@ area.
 Run b's change is carried to sign-off in run route-w. Its first attempt, in a
 clone of the change, repeated run b exactly in global placement on 8 threads
 (2,396 iterations, WNS -2.48 ps) and took 13 minutes beside another 8-thread
-run. The flow has kept the synthesis buffers since commit 948dd21, and
-route-w's clean build of that commit judges the change (runs/route-w.rst).
+run. The flow kept the synthesis buffers from commit 948dd21 until route-w's
+clean build of that commit stopped in the clock ECO (runs/route-w.rst), and
+then went back to removing them.

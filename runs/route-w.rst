@@ -6,7 +6,8 @@ route-w carries place-h's run b to sign-off. Global placement no longer
 removes the buffers that synthesis inserted, so the placer's first
 timing-driven repair starts from a buffered netlist and inserts about a third
 of the buffers (runs/place-h.rst). Nothing else in the flow changed. The
-change is in the flow since commit 948dd21.
+change entered the flow at commit 948dd21 and was taken out again after this
+run, whose clean build stopped in the clock ECO.
 
 First attempt
 =============
@@ -70,4 +71,42 @@ The clean build
 ===============
 
 The clean build is ``make signoff`` in a new clone of commit 948dd21 with an
-empty build folder, at the pinned thread counts, started at 08:04.
+empty build folder, at the pinned thread counts. It repeated the first attempt
+exactly up to the ECO: global placement ended at -2.48 ps at 08:21, 13 minutes
+after the grid, on an otherwise idle machine apart from a 3-thread testbench
+run (route-u took 20.2), and the final stage wrote the same figures at 10:03
+(setup -60.64 ps, latest core register 348.5 ps at SS, worst clock-pin slew
+45.3 ps at TT). The failing setup paths all end on the data array's
+``half_data`` capture registers:
+
+.. code-block:: text
+
+   data_array.half_data[88]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1335.83 1396.47  -60.64 (VIOLATED)
+   data_array.half_data[98]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1336.07 1390.44  -54.37 (VIOLATED)
+   data_array.half_data[94]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1336.41 1388.96  -52.55 (VIOLATED)
+
+The clock ECO found two leaf nets whose registers came past its 346 ps
+insertion target by 3.5 ps, and chose four edits: clock_split_71 sized to
+BUFx5, clock_split_72 sized to BUFx5 and moved about 25 um, and their common
+driver ``clkbuf_3_4__f__067296_`` sized twice, to BUFx16f for the first net
+and to BUFx24 for the second. Its incremental detailed route then stopped on
+DRT-1231 at a scan-enable pin that none of the edits touched, routed again
+with that net's wires removed, and ended with 79 violations (40 shorts, 18
+end-of-line keep-outs, 8 corner spacings, 6 cut spacings and 7 others), so the
+stage stopped the build at 10:24 as it must:
+
+.. code-block:: text
+
+   eco_clock: 4 edits written to build/lsu/eco/clock.tsv
+   routed: 3 cells new or changed, 4 nets to route again
+   [ERROR DRT-1231] Pin store_queue.entry_mask\[71\]$_DFFE_PP_/SE does not have access point
+   routed: DRT-1231 at net15405, its wires removed, routing again
+   routed: 79 violations after detailed routing
+   Error: eco_clock.tcl, 495 eco_clock: 79 routing violations after the clock edits
+
+Two faults of the clock ECO show here. It edits one driver twice with
+different sizes when two of its leaf nets ask for it, and it sized a driver
+of the tree's third level up to BUFx24, whose larger outline had to be
+legalized 1.57 um away in a full region. The build had no verdict, so the
+flow went back to removing the synthesis buffers, and the change waits for a
+clock ECO that merges its edits per cell.

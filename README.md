@@ -139,10 +139,10 @@ Open (each failure of sign-off is a row of signoff/pending):
   placement estimates and does not iterate on the routed figures (runs/eco-c.rst). The setup ECO's later
   capture clocks do not check the insertion ceiling, and a clock ECO run after them can take part of them back.
 - CI took 1,663 s (28 minutes) on the landing of e9b3f93 against its aim of 20 minutes, most of it in the
-  first timing-driven iteration of global placement (see Use). Since commit 948dd21 global placement keeps
-  the synthesis buffers, which took that stage from 20 to 12 minutes in run place-h. CI has not been timed on
-  that change, and the clean build route-w, which judges it to sign-off, has not ended (runs/route-w.rst).
-  The figures in this README are still route-u's, from the flow before that change.
+  first timing-driven iteration of global placement (see Use). Keeping the synthesis buffers took that stage
+  from 20 to 13 minutes (runs place-h and route-w), but route-w's clean build with that change stopped in the
+  clock ECO with 79 routing violations, after the ECO had sized one clock driver twice, so the flow still
+  removes them (runs/route-w.rst).
 - Flat timing across a hierarchy does not apply: the block is one level.
 
 ## Release 1.1
