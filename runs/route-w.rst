@@ -110,3 +110,31 @@ of the tree's third level up to BUFx24, whose larger outline had to be
 legalized 1.57 um away in a full region. The build had no verdict, so the
 flow went back to removing the synthesis buffers, and the change waits for a
 clock ECO that merges its edits per cell.
+
+The ECO resumed at the limit
+============================
+
+To learn whether the rest of the ECO closes on this placement, ``make
+signoff`` was run again in the same clone with ``ECO_INSERTION_PS=350``, the
+limit itself in place of the 346 ps target, so that the clock ECO had nothing
+to do (latest core register 348.5 ps). This is not a clean build, and its
+figures are not results of the flow as committed. The cell swaps (593) took
+setup from -60.64 to -15.27 ps. The setup step then put 10 BUFx2 on eight leaf
+nets ahead of 46 registers short by up to 15.3 ps. Its incremental route met
+the same DRT-1231 at ``store_queue.entry_mask[71]`` and ended with 19
+violations (13 shorts, 3 end-of-line keep-outs, 2 corner spacings and a cut
+spacing), all between x 135 and 140 um and y 71 and 81 um on M2 and M3, where
+the new clock-delay nets and two leaf nets cross the data array's read-data
+nets and a scan-enable net:
+
+.. code-block:: text
+
+   eco_repair: clknet_3_0__leaf__067208_, 9 registers short by up to 15.3 ps, 2 buffers
+   routed: 10 cells new or changed, 8 nets to route again
+   routed: DRT-1231 at net15405, its wires removed, routing again
+   routed: 19 violations after detailed routing
+   Error: eco_repair.tcl, 115 eco_repair: 19 routing violations after the setup repair
+
+The hold step, the views and sign-off did not run. Both ECO routes on this
+placement failed in the same way after the same pin-access stop, where
+route-u's routed clean, and the cause was not analysed further.
