@@ -86,7 +86,10 @@ Closed:
   the idle ratio is judged, and the size as measured.
 - Murphi models of the L2 link and of the load/store pipeline, run by `make model` (outside CI).
 - Full-size RTL and its self-checking testbench: twelve runs pass at `SQ_DEPTH` 16, 24 and 32, and sign-off's
-  lock, design, bench, mutant and coverage checks pass (coverage 99.7% of lines and 99.4% of branches).
+  lock, design, bench, mutant and coverage checks pass (coverage 99.7% of lines and 99.4% of branches). Since
+  commit 4b7fd80 the miss run orders reads behind writebacks of their set in every pair of miss entries, and
+  a dropped same-set flag update in any pair fails it (runs/rtl-freeze.rst). Sign-off's gate-level runs have
+  not yet been repeated with the longer miss run.
 - Size is reported, not a target: the requirements' 50,000 cells was an estimate, and at `SQ_DEPTH` 16 the
   frozen RTL synthesizes to about 71,000 standard cells with nothing padded or cut.
 - The full flow to a routed GDS on the seven-metal stack from a clean checkout: `make signoff` once from an
@@ -138,6 +141,8 @@ Open (each failure of sign-off is a row of signoff/pending):
   checks passed, but the worst clock pin ended at 51.2 ps against its 49 ps target, since the stage judges on
   placement estimates and does not iterate on the routed figures (runs/eco-c.rst). The setup ECO's later
   capture clocks do not check the insertion ceiling, and a clock ECO run after them can take part of them back.
+  On route-w's placement the clock ECO sized one tree driver twice, to two different cells, and both of its
+  incremental routes there ended with violations after a pin-access stop (runs/route-w.rst).
 - CI took 1,663 s (28 minutes) on the landing of e9b3f93 against its aim of 20 minutes, most of it in the
   first timing-driven iteration of global placement (see Use). Keeping the synthesis buffers took that stage
   from 20 to 13 minutes (runs place-h and route-w), but route-w's clean build with that change stopped in the
