@@ -206,8 +206,14 @@ Coverage is 99.725% of lines (1,088 of 1,091) and 99.406% of branches (669 of
 ``test=miss`` with the line of 61bab8b, because those cases run first.
 
 All twelve runs also pass with the new cases at ``SQ_DEPTH`` 24 and 32, built
-from copies of the RTL with that default. The netlist runs of the gatesim
-check were not repeated with them. Credits returned during the victim's
+from copies of the RTL with that default. ``signoff run signoff/lsu.toml
+--only gatesim`` on commit 41872fe passed 24 of 24 items, every run on the
+synthesis netlist and on the final netlist from three random starts and from
+all ones, in 168 s. The synthesis netlist was route-w's, whose synthesis has
+the same inputs as the committed flow's. The final netlist was route-w's
+after its cell swaps, whose placement the committed flow does not build
+(runs/route-w.rst), so the gate-level runs on a release database are still to
+be repeated. Credits returned during the victim's
 read-out, and a read reserved during it with credits flowing, are still
 exercised for entries 1 and 0 only, since the new cases hold each writeback
 behind another one in the buffer.

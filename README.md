@@ -88,8 +88,8 @@ Closed:
 - Full-size RTL and its self-checking testbench: twelve runs pass at `SQ_DEPTH` 16, 24 and 32, and sign-off's
   lock, design, bench, mutant and coverage checks pass (coverage 99.7% of lines and 99.4% of branches). Since
   commit 4b7fd80 the miss run orders reads behind writebacks of their set in every pair of miss entries, and
-  a dropped same-set flag update in any pair fails it (runs/rtl-freeze.rst). Sign-off's gate-level runs have
-  not yet been repeated with the longer miss run.
+  a dropped same-set flag update in any pair fails it (runs/rtl-freeze.rst). Sign-off's gate-level runs passed
+  with it on route-w's synthesis and final netlists, not yet on a release database.
 - Size is reported, not a target: the requirements' 50,000 cells was an estimate, and at `SQ_DEPTH` 16 the
   frozen RTL synthesizes to about 71,000 standard cells with nothing padded or cut.
 - The full flow to a routed GDS on the seven-metal stack from a clean checkout: `make signoff` once from an
