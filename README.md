@@ -147,7 +147,8 @@ Open (each failure of sign-off is a row of signoff/pending):
   first timing-driven iteration of global placement (see Use). Keeping the synthesis buffers took that stage
   from 20 to 13 minutes (runs place-h and route-w), but route-w's clean build with that change stopped in the
   clock ECO with 79 routing violations, after the ECO had sized one clock driver twice, so the flow still
-  removes them (runs/route-w.rst).
+  removes them (runs/route-w.rst). `make -j2 ci` in a clean clone of commit 42ebc1c passed in 1,559 s on an
+  otherwise idle machine.
 - Flat timing across a hierarchy does not apply: the block is one level.
 
 ## Release 1.1
