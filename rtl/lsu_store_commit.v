@@ -188,13 +188,16 @@ always @(posedge gated_clk)
 
 // C0 tag read on a copy whose load pipe leaves it free
 wire [1:0] copy_free = ~pipe_tag_busy & {2{~miss_tag_busy}};
-wire       available = issued < count;
+wire       buffered = issued < count;
+wire       available = buffered | group_take;
 wire       start = available & (|copy_free) & ~waiting & ~restart_head & ~restart_behind;
 wire [1:0] start_slot = head + issued[1:0];
 
+// With every buffered group issued, a group starts in the cycle it is taken, and its slot is the tail
+// that it is written to. Starting only from the buffer would cost a cycle on the store-queue loop.
 assign tag_read_valid = start;
 assign tag_read_copy = copy_free[1];
-assign tag_read_set = buffer_pa[start_slot][11:6];
+assign tag_read_set = buffered ? buffer_pa[start_slot][11:6] : group_pa[11:6];
 
 wire starved = ~waiting & (available | group_valid) & ~(|copy_free);
 
