@@ -3,7 +3,7 @@ Dinant-LSU interface
 =====================
 
 The block's top module is ``lsu`` with one parameter, ``SQ_DEPTH`` (16 to 32,
-24 by default). Every port is synchronous to ``clk`` except the ``axil_*``
+16 by default). Every port is synchronous to ``clk`` except the ``axil_*``
 group, which is synchronous to ``clk_axi``, the core clock divided by two inside
 the block. Every input is registered on entry and every output comes from a
 flip-flop. Port budgets are given in the specification's timing budget section.
@@ -723,7 +723,8 @@ different ids may interleave. The L2 sends a beat only while it holds a response
 credit. It holds four after a core reset, spends one per beat and gets one back
 in every cycle with ``l2_rsp_credit`` high. The LSU returns one credit for each
 beat it drains from its four-beat buffer, and accepts every beat that the L2
-sends within its credits.
+sends within its credits. A credit returned in cycle t may be spent on a beat in
+cycle t.
 
 ``l2_rsp_error`` may be set on any beat. The L2 still sends all four beats, and
 a read with an error on any beat is treated as failed. Its line is not
@@ -888,13 +889,15 @@ register as it is, STATUS aside.
 
 The first store dropped after a fill error while ERR_HI[31] is clear records its
 line and sets ERR_HI[31]. Later drops are not recorded until it is cleared. A
-drop in the same core cycle as a clear is recorded.
+drop in the same core cycle as a clear is recorded. Clearing ERR_HI[31] leaves
+the address fields as they are.
 
 The counters are 32 bits and wrap. A write replaces the count, and events in the
 core cycle in which the write takes effect are not counted. The counters keep
 their values through a core reset and count nothing while ``axil_rst_n`` is low.
 A read accepted at least four core cycles after the last counted event returns
-the exact count.
+the exact count. Events of the first cycle with ``rst_n`` low, and of work that
+a core reset cuts short, may or may not be counted.
 
 A change of CTRL mode applies to every load that reaches S4 after the write has
 taken effect. Loads already in the pipes may see either mode.
@@ -905,12 +908,13 @@ Resets
 Core reset alone
 ----------------
 
-While ``rst_n`` is low every issue port has ``ready`` low, and the ``iss_*``,
-``rob_*``, ``dtlb_rsp*`` and ``l2_*`` inputs are ignored. From the cycle after
-the first cycle with ``rst_n`` low, ``wb_*_valid``, ``flush_valid``,
+While ``rst_n`` is low the ``iss_*``, ``rob_*``, ``dtlb_rsp*`` and ``l2_*``
+inputs are ignored. From the cycle after the first cycle with ``rst_n`` low,
+every issue port's ``ready``, ``wb_*_valid``, ``flush_valid``,
 ``dtlb_req*_valid``, ``l2_req_valid``, ``l2_rsp_credit`` and ``rob_sq_free`` are
 low. In that first cycle they may still carry values from before the reset, and
-their receivers, which share the reset, ignore them. Cached dirty data are lost.
+their receivers, which share the reset, ignore them. An issue or allocation
+presented in that first cycle is ignored. Cached dirty data are lost.
 
 The AXI slave keeps working. CTRL and STATUS can be read and written as usual,
 and STATUS[0] reads 1. An access to ERR_LO, ERR_HI or a counter completes with

@@ -78,7 +78,8 @@ The cache index is PA[11:6], which equals VA[11:6] because one way holds
 exactly one 4 KB page. The arrays can therefore be addressed in parallel with
 translation. A doubleword with PA[3] = 0 lies in the even half and one with
 PA[3] = 1 in the odd half. A naturally aligned access never crosses a
-doubleword, so every access touches exactly one half.
+doubleword, so every access touches exactly one half. Byte order is
+little-endian: bits [8n+7:8n] of a doubleword hold the byte at PA[2:0] = n.
 
 Load pipe
 =========
@@ -161,7 +162,7 @@ load-queue entry.
 
 A parked load is replayed when its condition clears. The load queue offers the
 oldest eligible load of each pipe, and a replay takes that pipe's issue slot, so
-the pipe's ``ready`` is low in the cycle before. A replay repeats the pipe with
+the pipe's ``ready`` is low in the replay's S0 cycle. A replay repeats the pipe with
 the stored PA and makes no DTLB request. A load always returns on the pipe that
 issued it.
 
@@ -305,7 +306,13 @@ older stores of unknown address.
      - the load passes them only when the predictor counter is 2 or 3, or
        CTRL forces "always pass", otherwise park, unknown
 
-A held load (park, unknown) waits until no older store address is unknown. Its
+An older store of unknown address holds the load even where a younger older
+store covers all of its bytes. A store whose address completed with fault
+counts as resolved and overlaps no load.
+
+A held load (park, unknown) waits until no older store address is unknown. A
+held load is replayed whenever a store address becomes known and parks again,
+counted again in CNT_WAITS, while an older address is still unknown. Its
 replays do not consult the predictor again.
 
 Violation check
@@ -318,7 +325,8 @@ obtains its data, and a load that completes with fault is never checked.
 In A5 the resolving store compares its PA and mask with every completed load
 that is younger than the store. The oldest overlapping one by load-queue age is
 reported on ``flush_*`` in A6. A load that forwarded from a store younger than
-the resolving store is skipped, since its data are already correct. Because the
+the resolving store is skipped, since its data are already correct. A store
+that completes with fault or replay status makes no check. Because the
 store's address is visible from the end of A4 and the check runs in A5, a load
 whose S4 coincides with A4 is already completed and is found, and every load
 whose S4 comes later sees the address in its own search.
@@ -552,6 +560,8 @@ writeback policy.
 Valid and dirty bits (64 x 8 each) and the tree pseudo-LRU state (7 bits a set)
 are kept in flip-flops, so a core reset clears them without a walk of the
 arrays. The pseudo-LRU state is updated by load hits, commit writes and fills.
+The tree's root chooses between ways 0 to 3 and 4 to 7, and a touch points every
+node on its path away from the touched way.
 
 Every macro sits behind a wrapper with the PDK's pin names (``lsu_sram_data``,
 ``lsu_sram_tag`` and ``lsu_sram_mdp``), and each wrapper holds the macro's chip
@@ -581,7 +591,8 @@ compared with each other, so one line never gets two entries. A load that
 misses while every entry is busy is parked for retry.
 
 The victim is the lowest-numbered invalid way, else the pseudo-LRU way, and
-never a way that another pending miss of the same set has reserved. The
+never a way that another pending miss of the same set has reserved. If the
+pseudo-LRU way is reserved, the victim is the lowest-numbered unreserved way. The
 victim's valid bit is cleared when the way is reserved, before any eviction read
 or fill beat, so loads and commits to the old line miss from then on.
 
