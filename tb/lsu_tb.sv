@@ -40,6 +40,7 @@ localparam int STREAM_DUAL = 1;
 localparam int STREAM_LOAD_COMMIT = 2;
 localparam int STREAM_NARROW = 3;
 localparam int STREAM_RANDOM = 4;
+localparam int STREAM_STORE_LOAD = 5;
 
 // ports of the block
 logic         clk = 1'b0;
@@ -414,6 +415,7 @@ typedef struct {
     bit          data_sent;
     int          data_cycle;
     int          retire_cycle;
+    int          release_cycle;
     bit          wrong_path;
 } op_t;
 
@@ -424,6 +426,8 @@ int  head;
 int  next_alloc;
 int  loads_live;
 int  sq_credits;
+int  registered_credits;
+int  registered_flush;
 int  sq_depth;
 int  sq_depth_seen;
 int  grant_cycle;
@@ -753,6 +757,19 @@ function automatic void generate_more();
             endcase
         end
 
+        STREAM_STORE_LOAD: begin
+            // 8-byte stores to odd doublewords alternate with loads of even ones, and consecutive stores never merge
+            set = 16 + ((stream_count - 1) / 2) % 16;
+            dw = (((stream_count - 1) / 32) % 4) * 2;
+            if (stream_count % 2 == 1) begin
+                void'(store(stream_pages[1], set * 64 + dw * 8 + 8, 2'd3, 64'h0000_4000_0000_5000));
+            end else begin
+                s = load(stream_pages[0], set * 64 + dw * 8, 2'd3, 1'b0, 64'h0000_4000_0000_6000);
+                prog[s].strict_latency = stream_strict;
+                prog[s].port = 0;
+            end
+        end
+
         STREAM_NARROW: begin
             // one way and one half, never the same doubleword twice in a row
             dw = (stream_count % 4) * 2;
@@ -798,6 +815,8 @@ function automatic void reset_rob();
     next_alloc = 0;
     loads_live = 0;
     sq_credits = 0;
+    registered_credits = 0;
+    registered_flush = NEVER;
     sq_depth = 0;
     stores_waiting = 0;
     retire_fifo.delete();
@@ -888,12 +907,17 @@ function automatic void recover_from(input int seq);
             port_op[p] = -1;
 endfunction
 
+// the ROB registers every completion before it acts on it
+function automatic bit completion_seen(input int seq);
+    return prog[seq].done && prog[seq].done_cycle < cycle;
+endfunction
+
 function automatic bit retirable(input int seq);
     op_t op;
     if (seq >= next_alloc)
         return 0;
     op = prog[seq];
-    if (!op.allocated || op.wrong_path || op.faulted || !op.done || op.hold_retire)
+    if (!op.allocated || op.wrong_path || op.faulted || !completion_seen(seq) || op.hold_retire)
         return 0;
     return op.store ? op.data_sent || op.early_retire : 1'b1;
 endfunction
@@ -920,7 +944,8 @@ function automatic void rob_cycle(input int flush_seq);
     bit alloc_held;
     op_t op;
 
-    recover_seq = flush_seq;
+    recover_seq = registered_flush;
+    registered_flush = flush_seq;
     if (forced_recover < recover_seq)
         recover_seq = forced_recover;
     forced_recover = NEVER;
@@ -954,7 +979,7 @@ function automatic void rob_cycle(input int flush_seq);
             head++;
             continue;
         end
-        if (op.allocated && op.faulted) begin
+        if (op.allocated && op.faulted && completion_seen(head)) begin
             if (op.misaligned || op.page_fault)
                 prog[head].skip = 1'b1;
             recover_seq = head;
@@ -990,8 +1015,12 @@ function automatic void rob_cycle(input int flush_seq);
     n_retire_loads = 2'(loads_now);
     n_retire_stores = 2'(stores_now);
 
-    if (recover_seq < NEVER)
+    // a flush registered in this cycle for an operation that this recovery discards is dropped
+    if (recover_seq < NEVER) begin
         recover_from(recover_seq);
+        if (registered_flush >= recover_seq)
+            registered_flush = NEVER;
+    end
 
     // allocate in order, two a cycle at most
     slot = 0;
@@ -1084,11 +1113,11 @@ function automatic bit data_eligible(input int seq);
     return op.store && op.allocated && !op.data_sent && op.alloc_cycle <= cycle && cycle + 1 >= op.data_after;
 endfunction
 
-function automatic bit presented(input int seq);
-    for (int p = 0; p < 4; p++)
-        if (port_op[p] == seq)
-            return 1;
-    return 0;
+// a store's address and data are picked apart, so that they can go out in one cycle
+function automatic bit presented(input int seq, input int kind);
+    if (kind == 0)
+        return port_op[0] == seq || port_op[1] == seq;
+    return port_op[kind + 1] == seq;
 endfunction
 
 function automatic int pick(input int kind, input int p);
@@ -1102,12 +1131,12 @@ function automatic int pick(input int kind, input int p);
         while (data_owed.size() > 0 && prog[data_owed[0]].data_sent)
             void'(data_owed.pop_front());
         foreach (data_owed[k])
-            if (!prog[data_owed[k]].data_sent && !presented(data_owed[k]) && data_eligible(data_owed[k]))
+            if (!prog[data_owed[k]].data_sent && !presented(data_owed[k], kind) && data_eligible(data_owed[k]))
                 return data_owed[k];
     end
 
     for (int i = head; i < next_alloc; i++) begin
-        if (presented(i))
+        if (presented(i, kind))
             continue;
         if (kind == 0 ? load_eligible(i, p) : kind == 1 ? address_eligible(i) : data_eligible(i)) begin
             candidates++;
@@ -1365,6 +1394,7 @@ function automatic int store_completion();
             if (op.misaligned || op.tlb_result != TLB_HIT)
                 fail($sformatf("store %0d completes done, misaligned %0d, DTLB result %0d", seq, op.misaligned, op.tlb_result));
             prog[seq].done = 1'b1;
+            prog[seq].done_cycle = cycle;
         end
         REPLAY: begin
             if (op.tlb_result != TLB_MISS)
@@ -1375,6 +1405,7 @@ function automatic int store_completion();
                 fail($sformatf("store %0d completes with fault", seq));
             prog[seq].faulted = 1'b1;
             prog[seq].done = 1'b1;
+            prog[seq].done_cycle = cycle;
         end
         default: fail($sformatf("store %0d completion status 3", seq));
     endcase
@@ -1445,6 +1476,7 @@ endfunction
 // a released store leaves its line dirty in the cache until the line is written back, unless a fill error dropped it
 function automatic void store_released(input int seq);
     logic [43:6] line;
+    prog[seq].release_cycle = cycle;
     line = prog[seq].pa[43:6];
     if (l2_error_end.exists(line) && l2_error_end[line] >= prog[seq].retire_cycle)
         return;
@@ -1952,6 +1984,10 @@ function automatic void process_cycle();
     if (flush_valid)
         flush_seq = check_flush(store_seq);
 
+    // credits reach the allocation logic through the ROB input register, grant included
+    sq_credits += registered_credits;
+    registered_credits = 0;
+
     // every store credit is granted in the first cycle with iss_sta_ready high after a core reset
     free = int'(sq_free);
     if (sq_depth == 0 && (free > 0 || first_ready[2] >= 0)) begin
@@ -1963,7 +1999,7 @@ function automatic void process_cycle();
             fail($sformatf("store-queue grant of %0d credits (earlier grant %0d)", free, sq_depth_seen));
         sq_depth = free;
         sq_depth_seen = free;
-        sq_credits = free;
+        registered_credits = free;
         grant_cycle = cycle;
         free = 0;
         if (trace)
@@ -1983,11 +2019,12 @@ function automatic void process_cycle();
     end
     if (retire_fifo.size() > 0 && cycle - retire_fifo[0] > commit_bound)
         fail($sformatf("retired store not committed after %0d cycles", commit_bound));
-    sq_credits += free;
+    registered_credits += free;
     sq_held -= free;
     stores_waiting -= free;
-    if (sq_credits > sq_depth || sq_credits + sq_held != sq_depth)
-        fail($sformatf("store credits %0d and %0d stores held do not make a queue of %0d", sq_credits, sq_held, sq_depth));
+    if (sq_credits + registered_credits > sq_depth || sq_credits + registered_credits + sq_held != sq_depth)
+        fail($sformatf("store credits %0d and %0d stores held do not make a queue of %0d", sq_credits + registered_credits,
+                       sq_held, sq_depth));
     count_sq_free += free;
     if (free > 0)
         last_progress = cycle;
@@ -2364,7 +2401,7 @@ task automatic first_accesses_check();
         if (prog[first_loads[i]].issue_cycle != walk_start + first_ready[i])
             fail($sformatf("first load on pipe %0d accepted in cycle %0d, ready rose in cycle %0d",
                            i, prog[first_loads[i]].issue_cycle, walk_start + first_ready[i]));
-    if (prog[first_store].alloc_cycle != grant_cycle + 1 || prog[first_store].issue_cycle != grant_cycle + 2)
+    if (prog[first_store].alloc_cycle != grant_cycle + 2 || prog[first_store].issue_cycle != grant_cycle + 3)
         fail($sformatf("first store allocated in cycle %0d and accepted in cycle %0d, store credits granted in cycle %0d",
                        prog[first_store].alloc_cycle, prog[first_store].issue_cycle, grant_cycle));
     if (prog[first_loads[0]].alloc_cycle != walk_start)
@@ -2427,8 +2464,10 @@ endfunction
 
 task automatic test_workload();
     int start;
+    int first;
     int loads_at;
     int free_at;
+    int load_commit;
     real busy_start;
     real busy_end;
     real idle_start;
@@ -2475,27 +2514,36 @@ task automatic test_workload();
     while (stream_left > 0)
         step();
 
-    // one load and one store commit a cycle, first in opposite halves, then in one half
+    // loads with 8-byte stores and merged pairs, first in opposite halves, then in one half
     stream_pages[0] = 4;
     stream_pages[1] = 5;
     stream_count = 0;
     stream_mode = 0;
-    stream_switch = 1201;
-    stream_left = 2500;
+    stream_switch = 601;
+    stream_left = 1200;
     stream = STREAM_LOAD_COMMIT;
-    run(150);
+    while (stream_left > 0)
+        step();
+    wait_quiet();
+
+    // a store and a load allocated every cycle, in opposite halves, measured after 500 cycles of run-in
+    stream_count = 0;
+    stream_left = NEVER;
+    stream = STREAM_STORE_LOAD;
+    first = prog.size();
+    run(500);
     loads_at = count_live_loads_done;
     free_at = count_sq_free;
     start = cycle;
-    while (stream_left > 0)
-        step();
-
-    // the stream repeats every three cycles, so the window is a whole number of repeats
-    while ((cycle - start) % 3 != 0)
-        step();
+    run(1000);
+    load_commit = (count_live_loads_done - loads_at + count_sq_free - free_at) * 1000 / (cycle - start);
     busy_end = $realtime;
-    $display("FIGURE load_commit_per_kcycle %0d",
-             (count_live_loads_done - loads_at + count_sq_free - free_at) * 1000 / (cycle - start));
+    stream_left = 0;
+    $display("FIGURE load_commit_per_kcycle %0d", load_commit);
+    for (int i = first; i < next_alloc && prog[i].alloc_cycle < cycle; i++)
+        if (prog[i].issue_cycle != prog[i].alloc_cycle + 1 || (prog[i].store && prog[i].data_cycle != prog[i].alloc_cycle + 1))
+            fail($sformatf("%s %0d of the store and load stream allocated in cycle %0d, issued in cycle %0d, data in cycle %0d",
+                           prog[i].store ? "store" : "load", i, prog[i].alloc_cycle, prog[i].issue_cycle, prog[i].data_cycle));
 
     // nothing at all for longer than 1,000 cycles
     wait_quiet();
@@ -2507,6 +2555,10 @@ task automatic test_workload();
     $display("FIGURE busy_end_ns %0d", int'(busy_end));
     $display("FIGURE idle_start_ns %0d", int'(idle_start));
     $display("FIGURE idle_end_ns %0d", int'(idle_end));
+
+    // judged after the windows are printed, so the power check still finds them
+    if (load_commit < 2000)
+        fail($sformatf("%0d loads and store commits per 1,000 cycles, at least 2,000 required", load_commit));
 endtask
 
 // forwarding
@@ -2723,7 +2775,7 @@ task automatic test_violation();
     expect_flushes(flushes_at, 1, "store at the ROB head");
     if (last_flush_seq != l)
         fail("store at the ROB head: flush did not name the aliasing load");
-    if (prog[s].retire_cycle != last_flush_cycle + 1)
+    if (prog[s].retire_cycle != last_flush_cycle + 2)
         fail("store at the ROB head: not retired in the cycle that acted on its flush");
 
     // two aliasing loads: the oldest is named
@@ -3734,10 +3786,46 @@ task automatic full_store_queue_case();
     wait_quiet();
 endtask
 
+// A lone store to a resident line, with a load of the same way and half held back so that it reads the array in the
+// cycle of the cache write. A narrow store reads the doubleword first and writes it a cycle later.
+task automatic lone_store_case(input logic [1:0] size);
+    int s;
+    int l;
+    int alloc;
+    int write_cycle;
+
+    void'(load(7, 3 * 64));
+    wait_quiet();
+    s = store(7, 3 * 64 + 8, size);
+    l = load(7, 3 * 64 + 24, 2'd3);
+    prog[l].issue_after = NEVER;
+    while (!prog[s].allocated)
+        step();
+    alloc = prog[s].alloc_cycle;
+    write_cycle = alloc + (size == 2'd3 ? 13 : 14);
+    prog[l].issue_after = write_cycle - 3;
+    wait_quiet();
+
+    if (prog[s].issue_cycle != alloc + 1 || prog[s].data_cycle != alloc + 1)
+        fail($sformatf("bench: lone store allocated in cycle %0d, address in cycle %0d and data in cycle %0d", alloc,
+                       prog[s].issue_cycle, prog[s].data_cycle));
+    if (prog[s].done_cycle != alloc + 7 || prog[s].retire_cycle != alloc + 9)
+        fail($sformatf("lone %0d-byte store: completion %0d and retirement %0d cycles after allocation, expected 7 and 9",
+                       1 << size, prog[s].done_cycle - alloc, prog[s].retire_cycle - alloc));
+    if (prog[s].release_cycle != write_cycle + 1)
+        fail($sformatf("lone %0d-byte store: credit %0d cycles after retirement, expected %0d", 1 << size,
+                       prog[s].release_cycle - prog[s].retire_cycle, write_cycle + 1 - prog[s].retire_cycle));
+    if (prog[l].done_cycle - prog[l].issue_cycle == 7)
+        fail($sformatf("lone %0d-byte store: a load of its way reading the array in the write cycle completed at t+7", 1 << size));
+endtask
+
 task automatic test_commit();
     int s;
     int l;
     int dw;
+
+    lone_store_case(2'd3);
+    lone_store_case(2'd2);
 
     // a commit meeting a miss that picks its way as victim, on sets still empty
     commit_race_cases();
