@@ -1,4 +1,5 @@
 # Register arrivals are taken as sign-off takes them, midway between early and late, with macros left out.
+# The insertion delay is specified with OCV, so it is judged on the late arrival, under the derates of the SDC.
 # Port registers capture from an input port or launch to an output port. Case analysis decides which
 # ports count, so a session that frees scan_en sees more of them than sign-off does.
 
@@ -30,9 +31,43 @@ proc port_registers {} {
   return $found
 }
 
-# {clock {count min mean max port_skew port_register slew}} at one corner, times in ps
+# {clock {corner seconds}}: the late arrival of the active edge at a register clock pin
+proc late_at_vertex {vertex edge} {
+  set found {}
+  dict for {key time} [::clock_arrival::edges $vertex $edge max] {
+    lassign $key clock corner
+    if {![dict exists $found $clock $corner] || $time > [dict get $found $clock $corner]} {
+      dict set found $clock $corner $time
+    }
+  }
+  return $found
+}
+
+# {clock {register clock pin {corner seconds}}}: late arrivals, with the registers that the midway figures take
+proc late_latencies {} {
+  sta::worst_slack_cmd max
+  set skip [::clock_arrival::macros]
+  set found {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[[[$pin instance] cell] name] in $skip} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} {
+      continue
+    }
+    dict for {clock corners} [late_at_vertex $vertex $edge] {
+      dict set found $clock $pin $corners
+    }
+  }
+  return $found
+}
+
+# {clock {count min mean max port_skew port_register slew late}} at one corner, times in ps
 proc insertion_figures {corner} {
   set arrivals [::clock_arrival::latencies [::clock_arrival::macros]]
+  set late_arrivals [late_latencies]
   set at_ports [port_registers]
   set unit [expr {1e-12}]
   set figures {}
@@ -56,19 +91,22 @@ proc insertion_figures {corner} {
       set vertex [lindex [$pin vertices] 0]
       set slew [expr {max($slew, [$vertex slew rise max] / $unit, [$vertex slew fall max] / $unit)}]
     }
+    set late [tcl::mathfunc::max {*}[lmap corners [dict values [dict get $late_arrivals $clock]] {
+      expr {[dict get $corners $corner] / $unit}
+    }]]
     dict set figures $clock [list [llength $values] [tcl::mathfunc::min {*}$values] $mean \
-      [tcl::mathfunc::max {*}$values] $port_skew $port_register $slew]
+      [tcl::mathfunc::max {*}$values] $port_skew $port_register $slew $late]
   }
   return $figures
 }
 
 proc report_insertion {corner} {
   dict for {clock values} [insertion_figures $corner] {
-    lassign $values count least mean most port_skew port_register slew
+    lassign $values count least mean most port_skew port_register slew late
     set period [expr {[get_property [get_clocks $clock] period]}]
     set bar [expr {max(0.05 * $period, 30.0)}]
-    puts [format "insertion %s %s: %d registers, min %.1f mean %.1f max %.1f ps, skew %.1f ps, slew %.1f ps" \
-      $clock $corner $count $least $mean $most [expr {$most - $least}] $slew]
+    puts [format "insertion %s %s: %d registers, min %.1f mean %.1f max %.1f ps, skew %.1f ps, slew %.1f ps, late max %.1f ps" \
+      $clock $corner $count $least $mean $most [expr {$most - $least}] $slew $late]
     puts [format "port skew %s %s: %.1f ps of %.1f allowed, at %s" $clock $corner $port_skew $bar $port_register]
   }
 }

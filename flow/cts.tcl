@@ -355,17 +355,23 @@ dict for {key sinks} $slow_sinks {
 puts "cts: [llength [concat {*}[dict values $slow_sinks]]] sinks over $slew_limit ps behind $split buffers"
 detailed_placement
 
-# each register clock pin's arrival at SS on placement estimates, in ps
+# each register clock pin's late arrival at SS on placement estimates, in ps
 proc register_arrivals {} {
   estimate_parasitics -placement
   set arrivals {}
-  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  dict for {clock pins} [late_latencies] {
     dict for {pin corners} $pins {
       dict set arrivals [get_full_name $pin] [expr {[dict get $corners slow] / 1e-12}]
     }
   }
   return $arrivals
 }
+
+# The balance figures are late arrivals, which the SDC's derates put 5% after the midway ones. The ceiling
+# leaves the routed tree 5 ps under the specification's 350 ps.
+set balance_target 330.0
+set balance_ceiling 345.0
+set balance_step 37.0
 
 # late gates one level up
 # An inferred gate hangs on a leaf net of the ungated tree and drives a tree of its own, so its registers arrive
@@ -384,7 +390,7 @@ foreach gate [$block getInsts] {
     dict get $arrivals $name
   }]
   set clock_net [[$gate findITerm CLK] getNet]
-  if {![llength $times] || [tcl::mathfunc::max {*}$times] <= 340.0 || [$clock_net getFirstOutput] eq "NULL"} {
+  if {![llength $times] || [tcl::mathfunc::max {*}$times] <= $balance_ceiling || [$clock_net getFirstOutput] eq "NULL"} {
     continue
   }
   set driver [[$clock_net getFirstOutput] getInst]
@@ -409,10 +415,6 @@ puts "cts: $lifted gates take their clock one level up"
 # down, and a later pass adds what the estimated step left short. The last buffer of a chain is a strong one
 # where it drives registers, and a small one where it drives a gate's clock pin alone, since a chain ahead of
 # a gate toggles while the gate is off.
-set balance_target 315.0
-set balance_ceiling 340.0
-set balance_step 35.0
-
 proc tree_sinks {net registers} {
   set found {}
   set gates 0

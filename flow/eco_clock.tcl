@@ -27,12 +27,13 @@ if {![file exists $spef] || [file mtime $spef] < [file mtime $build/final/lsu.od
 read_spef -corner slow $spef
 read_spef -corner typ $spef
 
-# The targets stand below the specification's limits, since sign-off extracts and times on its own.
+# The targets stand below the specification's limits, since sign-off extracts and times on its own. Insertion
+# targets are late arrivals, with the SDC's derates.
 set slew_target [expr {[info exists ::env(ECO_SLEW_PS)] ? $::env(ECO_SLEW_PS) : 57.0}]
-set insertion_targets [dict create clk [expr {[info exists ::env(ECO_INSERTION_PS)] ? $::env(ECO_INSERTION_PS) : 346.0}] \
+set insertion_targets [dict create clk [expr {[info exists ::env(ECO_INSERTION_PS)] ? $::env(ECO_INSERTION_PS) : 347.0}] \
   clk_axi 414.0]
 
-# {pin {clock arrival slew}}: each register clock pin's arrival at SS and slew at TT, in ps, for all registers
+# {pin {clock arrival slew}}: each register clock pin's late arrival at SS and slew at TT, in ps, for all registers
 # or for the pins named
 set pin_objects {}
 proc clock_pins {{names {}}} {
@@ -44,12 +45,12 @@ proc clock_pins {{names {}}} {
     foreach name [dict keys $names] {
       set pin [dict get $::pin_objects $name]
       set vertex [lindex [$pin vertices] 0]
-      dict for {clock corners} [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]] {
+      dict for {clock corners} [late_at_vertex $vertex [::clock_arrival::active_edge $vertex]] {
         dict set arrivals $clock $pin $corners
       }
     }
   } else {
-    set arrivals [::clock_arrival::latencies [::clock_arrival::macros]]
+    set arrivals [late_latencies]
   }
   dict for {clock pins} $arrivals {
     dict for {pin corners} $pins {
@@ -90,7 +91,7 @@ proc report_figures {label figures} {
     set slew [expr {max($slew, $pin_slew)}]
   }
   dict for {clock arrival} $latest {
-    puts [format "eco_clock: %s, latest %s register at %.1f ps at SS" $label $clock $arrival]
+    puts [format "eco_clock: %s, latest %s register at %.1f ps late at SS" $label $clock $arrival]
   }
   puts [format "eco_clock: %s, worst clock-pin slew %.1f ps at TT" $label $slew]
 }

@@ -41,9 +41,11 @@ if {![llength $ends]} {
 # their leaf net for each 20 ps short. In route-t every cell on those paths already had its SLVT twin and its
 # largest drive, and the misses were long wires into registers clocked 30 ps before the launching ones. A group
 # is delayed only where each of its registers keeps 5 ps of hold at its data pin beyond the delay, which is
-# smaller at FF than the 20 ps a step counted here, and 15 ps of setup on the paths it launches.
+# smaller at FF than the 20 ps a step counted here, and 15 ps of setup on the paths it launches. Its late clock
+# arrival at SS must also stay under the clock ECO's insertion target after the delay.
 if {$repair eq "setup"} {
   set step 20.0
+  set insertion_target [expr {[info exists ::env(ECO_INSERTION_PS)] ? $::env(ECO_INSERTION_PS) : 347.0}]
   set groups {}
   foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
     set clock_path [$end target_clk_path]
@@ -69,6 +71,12 @@ if {$repair eq "setup"} {
         continue
       }
       lappend loads $name/[[$iterm getMTerm] getName]
+      set vertex [lindex [[get_pins $name/[[$iterm getMTerm] getName]] vertices] 0]
+      dict for {clock corners} [late_at_vertex $vertex [::clock_arrival::active_edge $vertex]] {
+        if {[dict get $corners slow] / 1e-12 + $stages * $step > $insertion_target} {
+          set room 0
+        }
+      }
       foreach data [get_pins -quiet $name/D] {
         if {[get_property $data slack_min] < $stages * $step + 5.0} {
           set room 0

@@ -3,7 +3,8 @@ set build $::env(FLOW_BUILD)
 source $::env(PLATFORM_TCL)
 source flow/clocks.tcl
 
-# insertion delay at SS, against the specification's 350 ps to core registers and 420 ps through the divider
+# late insertion delay at SS with the SDC's derates, against the specification's 350 ps to core registers and
+# 420 ps through the divider
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/final/lsu.odb"}]
 set limits [dict create \
   clk [expr {[info exists ::env(INSERTION_CORE_PS)] ? $::env(INSERTION_CORE_PS) : 350.0}] \
@@ -34,9 +35,9 @@ dict for {clock limit} $limits {
     set failed 1
     continue
   }
-  set latest [lindex [dict get $figures $clock] 3]
+  set latest [lindex [dict get $figures $clock] 7]
   if {$latest > $limit} {
-    puts [format "check_insertion: FAIL, %s reaches a register at %.1f ps, over %.1f ps" $clock $latest $limit]
+    puts [format "check_insertion: FAIL, %s reaches a register at %.1f ps late, over %.1f ps" $clock $latest $limit]
     set failed 1
   }
 }
