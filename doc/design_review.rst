@@ -101,8 +101,10 @@ of a port.
        the load loop was 13 cycles, and 24 entries carried 1.85 loads a cycle.
      - The ROB counts load entries itself and frees one at retirement. The loop
        is about 10 cycles and carries 2.4 loads a cycle.
-     - ``+test=workload`` with the bench ROB registered on both sides,
-       ``dual_load_per_kcycle``
+     - ``+test=workload`` with the bench ROB registered on both sides
+       (retirement two cycles after completion, allocation two cycles after a
+       store credit), ``dual_load_per_kcycle`` and, on a store and a load
+       allocated every cycle, ``load_commit_per_kcycle``
    * - R10
      - serious
      - A retired store whose miss got a fill error waited at the head for ever,

@@ -274,9 +274,11 @@ window, so the ROB may allocate in the recovery cycle itself and needs no pause.
 The throughput targets assume the ROB's own loop stays short. With registered
 ports on both sides the load-queue loop is about 10 cycles, and 24 entries carry
 two loads a cycle as long as that loop stays within 12 cycles. The store-queue
-loop is about 16 cycles, and one store a cycle needs at least that many entries.
-Every cycle that the ROB adds to its writeback-to-retire or credit-to-allocation
-path lengthens both loops.
+loop is 16 cycles with the ROB retiring two cycles after a completion and
+allocating two cycles after a store credit, and 16 entries carry one store a
+cycle with no margin. Every cycle that the ROB adds to its writeback-to-retire
+or credit-to-allocation path lengthens both loops, and at 16 entries each cycle
+on the store side costs about 6% of the store rate.
 
 DTLB
 ====

@@ -446,10 +446,12 @@ in that cycle, so the grant never meets a release.
    * - ROB input register, new allocation on the port
      - 15 to 16
 
-The store-queue loop is about 16 cycles. One store commit a cycle therefore
-needs at least 16 entries, and 24 would carry 1.5 stores a cycle. Note that
-16 entries meet the target with no margin at all. A store commit counts one
-store-queue entry, so a merged pair counts as two.
+The store-queue loop is 16 cycles for a full doubleword. A partial one reads
+in C2 and writes in C3, so its credit comes in cycle 15 and its loop is 17
+cycles. C0 starts in the cycle in which commit takes the store from the queue.
+One store commit a cycle therefore needs at least 16 entries, and 24 would carry
+1.5 stores a cycle. Note that 16 entries meet the target with no margin at all.
+A store commit counts one store-queue entry, so a merged pair counts as two.
 
 ``SQ_DEPTH`` moves the size more than any other parameter, since every entry
 adds a 41-bit address compare and a mask compare per load pipe to the S4 search
@@ -478,11 +480,6 @@ counts below (standard cells, macros left out, from the synthesis report).
 The depth is therefore 16. The buffers are inserted by synthesis and removed
 by placement. The block stays about 14,000 cells above 50,000 at the smallest
 accepted depth, so the size target is missed at any depth in the range.
-
-Sixteen entries meet the store-queue loop above with no margin. The
-testbench's sustained workload still reaches 2,000 loads and store commits per
-1,000 cycles at 16, as at 24 and 32, because its stores do not arrive at one a
-cycle for longer than the queue takes to drain.
 
 The RTL takes any depth from 16 to 32 without other changes. Queue indices
 are 5 bits and positions 6 bits, {wrap, index}, at every depth, the pointers
@@ -1326,8 +1323,10 @@ Verification
 ============
 
 The self-checking testbench drives the block as the scheduler, the ROB (with
-registered ports on both sides), the DTLB, the L2 slice and the AXI master. It
-checks every load value, every flush and every register read against a
+registered ports on both sides), the DTLB, the L2 slice and the AXI master. Its
+ROB retires an operation two cycles after the completion is on the port and
+allocates on a store credit two cycles after ``rob_sq_free`` returns it, as in
+the store-queue loop above. It checks every load value, every flush and every register read against a
 reference model that keeps memory in program order. Each run prints
 ``BENCH PASS`` as its last line on success.
 
@@ -1338,10 +1337,13 @@ reference model that keeps memory in program order. Each run prints
    * - run
      - covers
    * - ``+test=workload``
-     - two hitting loads a cycle in opposite halves, then one load and one store
-       commit a cycle (8-byte stores and pairs of 4-byte stores merged into
-       full doublewords, in opposite halves and in the same half with different
-       ways), then at least 1,000 idle cycles, and isolated narrow stores
+     - isolated narrow stores, two hitting loads a cycle in opposite halves,
+       loads with 8-byte stores and merged pairs of 4-byte stores in opposite
+       halves and in one half with different ways, then an 8-byte store and a
+       load allocated every cycle (stores to odd doublewords, loads on pipe 0
+       to even ones, each issued in the cycle after its allocation) for 1,500
+       cycles, of which the last 1,000 are measured, then at least 1,000 idle
+       cycles
    * - ``+test=forward``
      - full, partial and no-data forwarding, older unknown addresses in each
        predictor mode, byte stores to consecutive addresses
@@ -1358,7 +1360,9 @@ reference model that keeps memory in program order. Each run prints
        every ordered pair of miss entries with the writeback waiting behind
        another writeback of the set
    * - ``+test=commit``
-     - retired stores draining under dual-load traffic, narrow stores to
+     - a lone 8-byte and a lone 4-byte store, whose credits must come 5 and 6
+       cycles after retirement, with a load reading the array in the write
+       cycle, then retired stores draining under dual-load traffic, narrow stores to
        different doublewords, commit retry, a miss reserving the committed way
        in each cycle around the write, the store queue filled to its depth
    * - ``+test=recovery``

@@ -18,10 +18,15 @@ router's map.
 **The block is not signed off.** Release 1.1 is commit 3fb8e3e. Its build, run route-u, is one
 `make signoff` in a clean clone of commit e9b3f93 with an empty build folder, which took 3 h 34 min
 (runs/route-u.rst). With the release bars on that database (release-u) sign-off ends SIGNOFF FAIL on the static IR drop alone, and the other 30 checks pass.
-Setup and hold are met at every corner in both modes, every clock pin is at or under 50.8 ps at TT, the
-port registers are within 44.4 ps of the mean, and `make check-insertion` passes at 341.6 ps against 350.
-The static IR drop (5.45% against 3%) is the one open item on the block. Release 1.0 (commit 4ad1ad0, run
-route-l) is described below.
+Setup and hold are met at every corner in both modes, every clock pin is at or under 50.8 ps at TT, and the
+port registers are within 44.4 ps of the mean. Release 1.0 (commit 4ad1ad0, run route-l) is described below.
+
+Since release 1.1 the store commit starts its tag read in the cycle in which it takes a group from the store
+queue (commit 5fa72fe), the testbench's ROB has the specification's timing, and the insertion delay is
+judged on the late arrival with the constraints' derates (commit 653ec91). No layout of that RTL and flow has
+landed yet, so the routed figures below are route-u's, whose RTL gives 1,882 loads and store commits per
+1,000 cycles with that ROB, and whose latest core register, 341.6 ps midway between early and late, lies
+about 358.7 ps late (scaled by the 1.05 derate, not measured), over the 350 ps limit.
 
 The folder doc/ holds the specification, the interface (every port and register), the integration notes,
 the design review and the model-checking record. The folder runs/ holds the table of flow runs and a
@@ -41,14 +46,14 @@ a typical-only timing model, so paths through them are estimates in every timing
 |---|---|---|---|
 | core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, no negative slack | met at every corner in both modes: +0.44 ps at SS, +67.7 ps at TT, +92.8 ps at FF in `func` (route-t after the cell swaps alone: -30.0 ps at SS) | signoff-u |
 | hold at SS, TT and FF, 8 ps uncertainty | no negative slack | met at every corner in both modes: +12.8 ps at SS, +12.8 ps at TT, +5.2 ps at FF in `func`; +12.8, +12.8 and +5.2 ps in `shift` (route-t: -4.8 ps at FF) | signoff-u |
-| insertion delay, core / through the divider | 350 / 420 ps | met: latest core register 341.6 ps (min 249.6, mean 286.0), divided clock latest 294.6 ps, at SS with extracted parasitics (route-m: 362.0) | route-u, `make check-insertion` |
+| insertion delay at SS with OCV, core / through the divider | 350 / 420 ps | route-u, midway between early and late: latest core register 341.6 ps (min 249.6, mean 286.0), divided clock latest 294.6 ps, with extracted parasitics; late, about 358.7 and 309 ps (scaled, not measured), so the core limit is missed | route-u, `make check-insertion` before 653ec91 |
 | skew at port registers | 5% of the period (55.6 ps) | met: 44.4 ps from the mean (route-m: 32.7) | signoff-u |
 | clock-pin slew at TT | 60 ps | met: 50.8 ps at the worst of 10,882 clock pins (route-m: 3 pins at 61.0) | signoff-u |
 | data-pin slew, load and fanout | Liberty's limits (320 ps) | met at every corner, every port buffered | signoff-u |
 | routing | no violation | no violation: the router ends with none and sign-off's routing check finds none | route-u, signoff-u |
 | GDS, DRC and LVS | clean | sign-off's drc and lvs pass (fakeram macros as black boxes) | signoff-u |
 | dual-load throughput | at least 2,000 loads per 1,000 cycles | 2,000 | bench `+test=workload`, signoff-u |
-| load plus store commit throughput | at least 2,000 per 1,000 cycles | 2,000 | bench `+test=workload`, signoff-u |
+| load plus store commit throughput | at least 2,000 per 1,000 cycles | 2,000 with the RTL of 5fa72fe and a store and a load allocated every cycle, the ROB's ports registered on both sides (route-u's RTL: 1,882) | bench `+test=workload`, `make check` at 72f558f |
 | isolated narrow stores (a limit of the unmasked macros) | reported | 500 per 1,000 cycles | bench `+test=workload`, signoff-u |
 | coverage | 90% of lines and branches | 99.7% / 99.4% | signoff-u |
 | idle standard-cell power over 1,000 idle cycles, judged at TT | at most 15% of the workload's | 14.1% at TT (2.228 of 15.787 mW, extracted parasitics, clocks propagated; 13.9% in route-u's own run, whose check still timed ideal clocks); at SS, not judged, the same windows give 26.1% on route-t, where leakage at 100 C dominates the idle window | route-u `make check-idle`, route-t `make idle-ss` |
@@ -76,8 +81,10 @@ is the global router's map, which counts the macros' blockages and the layer adj
 
 ## Status
 
-The RTL is frozen at commit d93d2ef (runs/rtl-freeze.rst). Later RTL changes need a reason from a report, a
-review finding or a failing test.
+The RTL was frozen at commit d93d2ef (runs/rtl-freeze.rst). Later RTL changes need a reason from a report, a
+review finding or a failing test. One has been made since: commit 5fa72fe removes a cycle from the store-queue
+loop, which the workload run with the specification's ROB failed at 1,882 loads and store commits per 1,000
+cycles.
 
 Closed:
 
@@ -104,9 +111,6 @@ Closed:
   buffers stand in the middle of their registers, far-sink buffers are BUFx4, and the route stage holds every
   clock cell in place through its repair rounds, so the tree that the detailed router builds is the one
   judged at the tree stage (runs/route-t.rst).
-- Insertion delay: 341.6 ps to the latest core register at SS against 350 and 294.6 ps through the divider
-  against 420 (`make check-insertion`, route-u; route-m 362.0). Register-enable gates whose registers come
-  past the 340 ps ceiling take their clock one level up the ungated tree.
 - Skew at port registers: 44.4 ps against 55.6 (signoff-u), with the L2 link's clock gates on a branch of
   their own from the root cluster and wide gates balanced branch by branch (runs/tree-e.rst).
 - The ECO on the routed database (`make eco`): clock pins over their targets (nothing to do on route-t),
@@ -129,6 +133,10 @@ Closed:
   models against the block.
 
 Open (each failure of sign-off is a row of signoff/pending):
+
+- Insertion delay judged late with OCV: route-u's latest core register, 341.6 ps midway, is about 358.7 ps
+  late against 350. The tree stage now balances on late arrivals under a 345 ps ceiling and the clock ECO aims
+  at 347 ps late (commit 653ec91); no routed layout of that flow has landed.
 
 - Static IR drop: 5.45% on VDD and 5.39% on VSS against 3% (signoff-u, and the same on signoff-tx and signoff-t), fed at every
   supply pin, at the kit's macro power (66.11 mW). The drop lies along the straps at their shares (M6 14.2%, M7 25.0%). 3% would need
