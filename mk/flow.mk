@@ -81,7 +81,19 @@ early:
 	test -f $(CHECK_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(CHECK_DB)
 
+# The chains are judged on a copy of a globally placed database that the flow's own stitch stage has stitched,
+# with FLOW_BUILD moved to the copy's folder, so that CI leaves place/stitch.odb to the flow.
+STITCH_COPY := $(FLOW_BUILD)/ci
+
 floorplan-check:
 	test -f $(CHECK_DB)
+ifeq ($(CHECK_STAGE),global)
+	mkdir -p $(STITCH_COPY)/place
+	ln -sf $(abspath $(CHECK_DB)) $(STITCH_COPY)/place/global.odb
+	ORFS_VARS=$(ORFS_VARS) FLOW_BUILD=$(STITCH_COPY) openroad -exit -no_init -no_splash -threads 1 \
+	  -log $(STITCH_COPY)/stitch.log flow/stitch.tcl
+	CHECK_DB=$(STITCH_COPY)/place/stitch.odb CHECK_STAGE=stitch $(OPENROAD) -threads 1 scripts/check_floorplan.tcl
+else
 	CHECK_DB=$(CHECK_DB) CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD) -threads 1 scripts/check_floorplan.tcl
+endif
 	$(MAKE) --no-print-directory check-outline check-straps STRAPS_DB=$(CHECK_DB)

@@ -340,4 +340,6 @@ on a copy of route-tx with targets below its figures. route-u records release 1.
 clean-checkout ``make signoff`` of e9b3f93 with its stage times, and its
 sign-off runs signoff-u and release-u. place-h records global placement with the synthesis
 buffers kept, which took 12 minutes against 20, and route-w that change
-carried to a clean build, which stopped in the clock ECO.
+carried to a clean build, which stopped in the clock ECO. ci-chains records
+the floorplan check's chain test on a copy that CI stitches after global
+placement, with the two bad inputs on which it failed.

@@ -231,7 +231,12 @@ if {$misplaced > 10} {
   fail "$misplaced ports on the wrong edge in all"
 }
 
-# scan: every flop a scan flop, and twelve balanced chains once stitched
+# scan: every flop a scan flop, on the specification's 12 balanced chains
+set chains 12
+source flow/chains.tcl
+if {$scan_chains != $chains} {
+  fail "the flow stitches $scan_chains scan chains, expected $chains"
+}
 set flops {}
 set plain 0
 foreach inst [$block getInsts] {
@@ -272,7 +277,7 @@ proc loads {net} {
 
 set lengths {}
 set broken 0
-for {set chain 0} {$chain < 12} {incr chain} {
+for {set chain 0} {$chain < $chains} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set end [$block findBTerm "scan_out\[$chain\]"]
   set length 0
@@ -309,11 +314,7 @@ dict for {inst seen} $flops {
   }
 }
 if {$broken || $unchained} {
-  if {$stage eq "placed"} {
-    fail "scan chains are broken or incomplete: lengths $lengths, $unchained flops on no chain"
-  } else {
-    puts "scan chains not yet stitched"
-  }
+  fail "scan chains are broken or incomplete: lengths $lengths, $unchained flops on no chain"
 } else {
   puts "scan chains: $lengths"
   if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {

@@ -232,7 +232,7 @@ cheaper or placed elsewhere.
 
 | command | what it does |
 |---|---|
-| `make ci` | sign-off's lock, design, bench, mutant and coverage checks, the flow through global placement, sign-off's early check on that database and the floorplan check |
+| `make ci` | sign-off's lock, design, bench, mutant and coverage checks, the flow through global placement, sign-off's early check on that database and the floorplan check, which judges the 12 scan chains and their setting on a copy of that database stitched by flow/stitch.tcl |
 | `make check` | sign-off's lock, design, bench, mutant and coverage checks only |
 | `make model` | the Murphi models of the L2 link and the pipeline (outside CI) |
 | `make bench` | the twelve testbench runs in Verilator |
