@@ -367,16 +367,23 @@ proc register_arrivals {} {
   return $arrivals
 }
 
-# The balance figures are late arrivals, which the SDC's derates put 5% after the midway ones. The ceiling
-# leaves the routed tree 5 ps under the specification's 350 ps.
-set balance_target 330.0
-set balance_ceiling 345.0
-set balance_step 37.0
+# The balance figures are late arrivals, which the SDC's derates put 5% after the midway ones, so the target
+# and step are the midway 315 and 35 ps scaled. Chains stop at the specification's 350 ps, and the clock ECO
+# takes the routed tree below it.
+set balance_target 330.75
+set balance_ceiling 350.0
+set balance_step 36.75
+
+# A lift hangs the gate's clock pin on its parent's net and takes a buffer stage from its enable. At a 345 ps
+# threshold 54 gates moved in route-x's first tree, against seven in route-t, and the stage ended with its
+# latest register at 430.5 ps late and setup at -273.6 ps, so gates are lifted only past the midway 340 ps
+# scaled.
+set lift_threshold 357.0
 
 # late gates one level up
 # An inferred gate hangs on a leaf net of the ungated tree and drives a tree of its own, so its registers arrive
 # about a buffer stage after the ungated ones (route-s: the cache_state valid and dirty sets). A gate whose latest
-# register lies past the balance ceiling takes its clock from the net one level up instead. Its enable loses
+# register lies past the threshold takes its clock from the net one level up instead. Its enable loses
 # that time, which the timing repair below recovers.
 set arrivals [register_arrivals]
 set lifted 0
@@ -390,7 +397,7 @@ foreach gate [$block getInsts] {
     dict get $arrivals $name
   }]
   set clock_net [[$gate findITerm CLK] getNet]
-  if {![llength $times] || [tcl::mathfunc::max {*}$times] <= $balance_ceiling || [$clock_net getFirstOutput] eq "NULL"} {
+  if {![llength $times] || [tcl::mathfunc::max {*}$times] <= $lift_threshold || [$clock_net getFirstOutput] eq "NULL"} {
     continue
   }
   set driver [[$clock_net getFirstOutput] getInst]
