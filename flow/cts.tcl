@@ -75,6 +75,74 @@ foreach gate $root_gates {
     [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
+# A link gate's registers can stand in two places, such as route-x's request address registers 80 to 110 um
+# west of the rest of their gate's. A tree that spans both took them four stages below the gate and 100 ps
+# after the mean, so registers that form a second cluster more than 60 um away, of at least eight, get a copy
+# of the gate at their own centre.
+proc far_registers {gate} {
+  set members {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$iterm isOutputSignal] || [$master isBlock] || [string match ICG* [$master getName]]
+        || [string match BUF* [$master getName]]} {
+      continue
+    }
+    lappend members $inst
+  }
+  if {[llength $members] < 16} {
+    return {}
+  }
+
+  # two clusters, seeded by the west-most and east-most registers
+  set sorted [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $members]
+  set seeds [list [[lindex $sorted 0] getLocation] [[lindex $sorted end] getLocation]]
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set groups [list {} {}]
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set distances [lmap seed $seeds {expr {abs($x - [lindex $seed 0]) + abs($y - [lindex $seed 1])}}]
+      set side [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
+      lset groups $side [concat [lindex $groups $side] [list $inst]]
+    }
+    if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} {
+      return {}
+    }
+    set seeds [lmap group $groups {centre $group}]
+  }
+  lassign $seeds first second
+  set apart [expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}]
+  set sizes [lmap group $groups {llength $group}]
+  if {$apart <= [ord::microns_to_dbu 60.0] || [tcl::mathfunc::min {*}$sizes] < 8} {
+    return {}
+  }
+  return [lindex $groups [expr {[lindex $sizes 0] <= [lindex $sizes 1] ? 0 : 1}]]
+}
+
+# a copy of a gate, with the same enable and test inputs, driving the registers given
+proc split_gate {gate registers} {
+  set block [ord::get_db_block]
+  set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_far]
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set net [odb::dbNet_create $block [$gated getName]_far]
+  $net setSigType [$gated getSigType]
+  [$copy findITerm GCLK] connect $net
+  foreach register $registers {
+    foreach iterm [$register getITerms] {
+      if {[$iterm getNet] eq $gated} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+  }
+  return $copy
+}
+
 # L2 link's gates on a branch of their own
 # The gates of the L2 request and response registers stand on the east edge. Behind a region's tree they took
 # their clock after four stages and a long leaf wire, so they get a line of strong buffers from the root
@@ -92,6 +160,19 @@ foreach iterm [$port_net getITerms] {
   set names [lmap register $registers {$register getName}]
   if {![llength $names] || [llength [lsearch -all -not -regexp $names {^l2_(request|response)\.}]]} {
     continue
+  }
+  set far [far_registers $gate]
+  if {[llength $far]} {
+    set copy [split_gate $gate $far]
+    lassign [centre $far] x y
+    set x [expr {round($x)}]
+    set y [expr {round($y)}]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    lappend link_gates $copy
+    puts [format "cts: %s copied as %s for %d registers at %.2f %.2f" [$gate getName] [$copy getName] \
+      [llength $far] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set registers [registers_below [[$gate findITerm GCLK] getNet]]
   }
   lassign [centre $registers] x y
   $gate setLocation [expr {round($x)}] [expr {round($y)}]
