@@ -10,11 +10,16 @@ edge. The block uses metal up to M7 only. Ports, handshakes and registers are
 specified in the interface document, and budgets and sizes in the specification.
 
 The block is not signed off. Every figure below names the run that made it, and
-the one item still open is given at the end. The figures come from run route-u,
-release 1.1's build: one ``make signoff`` in a clean clone of commit e9b3f93
-with an empty build folder, which ran the frozen RTL through every stage, the
-ECO, the views and sign-off (signoff-u), and from ``make power-report`` and
-``make macro-power`` run on it afterwards. The committed views are route-u's.
+the items still open are given at the end. The committed views, the loops and
+the clock figures are those of run route-x, the build of the current RTL and
+flow (one ``make signoff`` in a clean clone with an empty build folder, taken
+on twice from the tree stage), and its sign-off run signoff-x2. The other
+tables, the power, supply and model comparisons among them, are still those of
+run route-u, release 1.1's build: one ``make signoff`` in a clean clone of
+commit e9b3f93 with an empty build folder, which ran the RTL of that release
+through every stage, the ECO, the views and sign-off (signoff-u), and from
+``make power-report`` and ``make macro-power`` run on it afterwards. Sign-off
+reads 66.01 mW on route-x against route-u's 66.11 mW.
 The release bars were applied to the same database in run release-u. Run
 route-tx, a build of the same flow whose ECO steps ran by hand in another order,
 gave the same figures within 3 ps at the ports. The block has the grid of run
@@ -312,7 +317,9 @@ The block takes one clock, ``clk``, at 1.111 ns. Its tree is built inside the
 block, and the chip's tree must deliver ``clk`` to the pin so that the block's
 registers line up with the chip's. The insertion delay from the pin to the
 registers is given below, with parasitics extracted from the routed block and
-without derates. Macros and clock gates are left out of the counts.
+without derates, which is the arrival midway between the early and the late
+one under the constraints' derates. Macros and clock gates are left out of the
+counts.
 
 .. list-table::
    :header-rows: 1
@@ -327,48 +334,48 @@ without derates. Macros and clock gates are left out of the counts.
    * - ``clk``
      - SS
      - 10,739
-     - 241.9
-     - 278.1
-     - 333.7
+     - 229.3
+     - 272.8
+     - 323.8
    * - ``clk_axi``
      - SS
      - 143
-     - 263.3
-     - 274.1
-     - 286.7
+     - 245.0
+     - 257.7
+     - 266.3
    * - ``clk``
      - FF
      - 10,739
-     - 154.1
-     - 180.5
-     - 224.5
+     - 137.1
+     - 178.1
+     - 224.0
    * - ``clk_axi``
      - FF
      - 143
-     - 171.1
-     - 176.3
-     - 184.0
+     - 159.2
+     - 167.9
+     - 173.8
 
-The figures are those of ``make compare-views`` on route-u, with an ideal edge
+The figures are those of ``make compare-views`` on route-x, with an ideal edge
 at the pin. Balance the chip's tree against the mean. The specification allows
-350 ps to the core registers and 420 ps through the divider. With the BUFx4
-driver of the constraints on ``clk``, the final database of route-u, as the
-last ECO step left it, reaches the core registers at 249.6 to 341.6 ps (mean
-286.0 ps) at SS, 8.4 ps inside the limit, and at 158.0 to 228.6 ps (mean 184.5
-ps) at FF. ``make check-insertion``, which judges the limits on its own
-extraction of the same database, gives the same 249.6 to 341.6 ps (mean 286.0
-ps) at SS, and 271.2 to 294.6 ps (mean 282.0 ps) through the divider, so both
-limits are met. The Liberty models of route-u carry the tree as
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``, 148.7 and
-365.3 ps at SS and 96.0 and 246.1 ps at FF. These span every clock pin, the
-clock gates and both edges included, so they are wider than the register
-figures above.
+350 ps to the core registers and 420 ps through the divider at SS with OCV,
+and ``make check-insertion`` judges them on the late arrival, with the 1.05
+late derate of the constraints on every clock cell and net. With the BUFx4
+driver of the constraints on ``clk``, the final database of route-x, as the
+last ECO step left it, reaches the core registers at 237.0 to 331.6 ps midway
+(mean 280.7 ps) at SS, and its latest core register at 355.9 ps late, 5.9 ps
+over the limit. Through the divider the registers lie at 252.8 to 274.1 ps
+midway (mean 265.6 ps) and 296.6 ps late, inside the limit. At FF the core
+registers lie at 141.1 to 228.1 ps midway (mean 182.2 ps). The Liberty models
+of route-x carry the tree as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on ``clk``, 155.9 and 375.8 ps at SS and 108.3 and
+243.3 ps at FF. These span every clock pin, the clock gates and both edges
+included, so they are wider than the register figures above.
 
-Sign-off's clocks check passes on route-u (signoff-u). The worst of the 10,882
-register clock pins has 50.8 ps of slew at TT against the limit of 60 ps. In
-the functional mode the port registers of ``clk`` lie within 44.3 ps of the
-mean arrival at SS against 55.6 ps. Sign-off records 44.4 ps, the figure of the
-shift mode, whose limit is 500 ps.
+Sign-off's clocks check passes on route-x (signoff-x2). The worst register
+clock pin has 53.9 ps of slew at TT against the limit of 60 ps, and sign-off
+records the port registers of ``clk`` within 42.8 ps of the mean arrival
+against 55.6 ps.
 
 Divided clock
 -------------
@@ -976,12 +983,11 @@ The script writes every port's figures to ``compare/ss.tsv`` and
 Open items
 ==========
 
-The block is not signed off. With the release bars, sign-off of route-u
-(release-u) ends SIGNOFF FAIL on the static IR drop alone, and 30 checks pass. Among the checks that pass are slack (setup
-and hold at every corner in both modes), clocks (clock-pin slew and port skew),
-electrical (every data pin within its slew and capacitance limits), routing,
-DRC, LVS and the rebuilt views. The project's own checks, the insertion delay
-among them, pass on route-u. One item fails on the block.
+The block is not signed off. Sign-off of route-x with its own views and feed points (signoff-x2) had not ended
+when these notes were written.
+Among the checks that pass are slack (setup and hold at every corner in both
+modes), clocks (clock-pin slew and port skew), electrical, routing, DRC, LVS and
+the rebuilt views. Two items fail on the block.
 
 .. list-table::
    :header-rows: 1
@@ -990,14 +996,18 @@ among them, pass on route-u. One item fails on the block.
    * - item
      - figure
      - run
+   * - insertion delay at SS with OCV, 350 ps to the core registers
+     - 355.9 ps late to the latest core register (331.6 ps midway), after
+       the clock ECO took it from 390.9 ps. Through the divider 296.6 ps late
+       against 420 ps.
+     - route-x, ``make check-insertion``
    * - static IR drop, 3% per rail
-     - 5.45% (34.4 mV) on VDD and 5.39% (34.0 mV) on VSS, fed at all 164
-       supply pins of each net, with the macros at the kit's model power
-       (66.11 mW in all at SS). The drop lies along the straps, which stand at
-       their shares (M6 14.2%, M7 25.0%). 3% would need about 2.6 times the M7
-       metal, about 66% of its tracks against the 25% share, so the
-       requirements' drop limit and strap shares conflict.
-     - signoff-u
+     - 5.62% on VDD and 5.59% on VSS on route-u's feed points (signoff-x), fed at all 164 supply pins of each net, with the macros at the
+       kit's model power (66.01 mW in all at SS). The drop lies along the
+       straps, which stand at their shares (M6 14.2%, M7 24.9%). 3% would need
+       about 2.6 times the M7 metal, about 66% of its tracks against the 25%
+       share, so the requirements' drop limit and strap shares conflict.
+     - signoff-x
 
 For the chip's clock tree, the insertion figures above are the ones to balance
 against. For hold at the block's outputs, use the early models (see the timing

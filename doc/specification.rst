@@ -794,12 +794,14 @@ The tree is built in levels, each with its own cells and placement.
      - a line of buffers at most 100 um apart from the root cluster to the
        L2 link's six register-enable gates (the request's data register and
        the response's four buffer entries and beat register), which stand at
-       the centre of their registers on the east side and take no region tree
+       the centre of their registers on the east side and take no region tree.
+       A gate whose registers form two clusters more than 60 um apart, the
+       smaller of at least eight, gets a copy at the smaller one's centre
    * - register-enable gates
      - ICGx1 from synthesis
      - beside their registers, each with a tree of its own below it, hung
        one level up the ungated tree where its latest register lies past
-       340 ps at SS
+       357 ps late at SS (340 ps midway)
    * - far-sink buffers
      - BUFx4, SLVT
      - one for each 10 um square of sinks whose clock slew at SS exceeds
@@ -838,11 +840,14 @@ router passes round. On route-l's tree the global route read the same pins at
 Each tree net's registers form a group. A group whose mean arrival at SS is
 early gets a chain of buffers ahead of its own tree, so that gated and ungated
 branches and the registers behind a register-enable gate arrive together.
-Chains aim at a mean of 315 ps at SS with placement parasitics, a step of 35 ps
-for each buffer, and stop short of taking the group's latest register past
-340 ps. The target sits near the middle of the spread, so that port registers,
-whose skew is measured against the mean, stay within 55.6 ps of it, and the
-ceiling leaves the routed tree under the 350 ps insertion limit. A chain ahead
+The insertion limit holds with OCV, so the tree stage works on late arrivals at
+SS, which the constraints' 1.05 derate puts 5% after the midway ones. Chains aim
+at a mean of 330.75 ps late (315 ps midway) with placement parasitics, a step of
+36.75 ps late (35 ps) for each buffer, and stop short of taking the group's
+latest register past the 350 ps limit. The target sits near the middle of the
+spread, so that port registers, whose skew is measured against the mean, stay
+within 55.6 ps of it. The clock ECO then aims the routed tree at 347 ps late, by
+moving, sizing or re-hanging the leaf drivers of the latest registers. A chain ahead
 of a gate's clock pin ends in a small buffer, because it toggles while the gate
 is off. Nothing is made faster, so the latest group sets the insertion delay.
 

@@ -308,6 +308,15 @@ table.
      - not read
      - 79 after the clock ECO
      - not read
+   * - route-x
+     - 5fa72fe
+     - final after make eco, make signoff of 5ae1f42's flow, taken on twice from the tree stage (sign-off's slack check)
+     - +0.35
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - not read
 
 Sign-off checks that decided something are recorded too: mutants-baseline (the
 mutant check's baseline failing on the flattened RTL, and its fix). grid-a
@@ -340,6 +349,8 @@ on a copy of route-tx with targets below its figures. route-u records release 1.
 clean-checkout ``make signoff`` of e9b3f93 with its stage times, and its
 sign-off runs signoff-u and release-u. place-h records global placement with the synthesis
 buffers kept, which took 12 minutes against 20, and route-w that change
-carried to a clean build, which stopped in the clock ECO. ci-chains records
+carried to a clean build, which stopped in the clock ECO. route-x records the
+build of the store commit's shorter loop with the insertion delay judged late,
+its three tree stages and its sign-off runs signoff-x and signoff-x2. ci-chains records
 the floorplan check's chain test on a copy that CI stitches after global
 placement, with the two bad inputs on which it failed.
