@@ -983,8 +983,9 @@ The script writes every port's figures to ``compare/ss.tsv`` and
 Open items
 ==========
 
-The block is not signed off. Sign-off of route-x with its own views and feed points (signoff-x2) had not ended
-when these notes were written.
+The block is not signed off. Sign-off of route-x with its own views and feed points (signoff-x2) ends
+SIGNOFF OPEN, with 29 checks passing and the static drop open on its pending
+row, and the project's own insertion check fails.
 Among the checks that pass are slack (setup and hold at every corner in both
 modes), clocks (clock-pin slew and port skew), electrical, routing, DRC, LVS and
 the rebuilt views. Two items fail on the block.
@@ -1002,12 +1003,12 @@ the rebuilt views. Two items fail on the block.
        against 420 ps.
      - route-x, ``make check-insertion``
    * - static IR drop, 3% per rail
-     - 5.62% on VDD and 5.59% on VSS on route-u's feed points (signoff-x), fed at all 164 supply pins of each net, with the macros at the
+     - 5.62% (35.4 mV) on VDD and 5.60% (35.3 mV) on VSS, fed at all 164 supply pins of each net, with the macros at the
        kit's model power (66.01 mW in all at SS). The drop lies along the
        straps, which stand at their shares (M6 14.2%, M7 24.9%). 3% would need
        about 2.6 times the M7 metal, about 66% of its tracks against the 25%
        share, so the requirements' drop limit and strap shares conflict.
-     - signoff-x
+     - signoff-x2
 
 For the chip's clock tree, the insertion figures above are the ones to balance
 against. For hold at the block's outputs, use the early models (see the timing

@@ -176,7 +176,15 @@ brought to that commit (signoff-x2), which wrote runs/signoff.csv:
 
 .. code-block:: text
 
-   (signoff-x2 had not ended when this record was written)
+   OPEN  ir           0 of 2 items passed, 1326 s
+           fail drop/VDD: 5.6213 % (at most 3), 35.4 mV at clock_split_15 (135.081, 106.65)
+           fail drop/VSS: 5.5984 % (at most 3), 35.3 mV at max_length18876 (150.12, 119.88)
+   PASS  clocks       13 of 13 items passed, 2423 s
+   PASS  faults       11 of 11 items passed, 665 s
+   SIGNOFF OPEN lsu (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, levels, record
+
+It ran from 03:56 to 04:48 beside ``make power-report``. Its worst points lie at x 135 and 150 um, and
+route-u's worst point lay at x 135 um too.
 
 The own checks ran in the ``make signoff``: the scan shift (1,035 shifts),
 four-state resets, idle power 14.1% at TT (2.208 of 15.701 mW), SLVT 13.2%
@@ -190,6 +198,10 @@ check-insertion failed, as it must on this database:
 
    insertion clk default: 10739 registers, min 237.0 mean 280.7 max 331.6 ps, skew 94.6 ps, slew 57.0 ps, late max 355.9 ps
    check_insertion: FAIL, clk reaches a register at 355.9 ps late, over 350.0 ps
+
+All twelve bench runs of design.json also pass at ``SQ_DEPTH`` 24 and 32,
+built from copies of the RTL of eb893a0 with that default, each with 2,000
+loads and store commits per 1,000 cycles in the workload.
 
 Before and after
 ================
@@ -220,7 +232,7 @@ Before and after
      - 42.8
    * - static drop VDD / VSS
      - 5.45% / 5.39%
-     - 5.62% / 5.59% on route-u's feed points (signoff-x)
+     - 5.62% / 5.60%
    * - power at SS (mW)
      - 66.11
      - 66.01

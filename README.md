@@ -22,8 +22,8 @@ whose registers stand in two clusters (runs/route-x.rst). It is one `make signof
 empty build folder, stopped twice after the tree stage and taken on in the same clone from the tree stage
 each time. Its own sign-off step (signoff-x) ended SIGNOFF FAIL: rebuilt, four faults and
 record failed on route-u's committed views, feed points and recorded figures, and ir was open. Commit
-4cbb66f took route-x's views and feed points, and sign-off on the same database with them (signoff-x2) had
-not ended when this README was written. Setup and hold are met at every corner in both modes, every clock pin is at or
+4cbb66f took route-x's views and feed points, and `signoff run signoff/lsu.toml --record` on the same
+database with them (signoff-x2) ended SIGNOFF OPEN: 29 checks pass, and ir fails on its row of signoff/pending (frozen, antenna and levels have nothing to judge, and record is not judged in a run that writes it). The project's own `make check-insertion` fails. Setup and hold are met at every corner in both modes, every clock pin is at or
 under 53.9 ps at TT, and the port registers are within 42.8 ps of the mean. Two targets are missed: the
 insertion delay, 355.9 ps late to the latest core register against 350, and the static IR drop. Release 1.1
 (commit 3fb8e3e, run route-u) and release 1.0 (commit 4ad1ad0, run route-l) are described below.
@@ -55,7 +55,7 @@ The macros have a typical-only timing model, so paths through them are estimates
 | coverage | 90% of lines and branches | 99.7% / 99.4%, every mutant killed | signoff-x2 |
 | idle standard-cell power over 1,000 idle cycles, judged at TT | at most 15% of the workload's | 14.1% at TT (2.208 of 15.701 mW, extracted parasitics, clocks propagated); at SS, not judged, the same windows gave 26.1% on route-t, where leakage at 100 C dominates the idle window | route-x `make check-idle`, route-t `make idle-ss` |
 | SLVT share of instances | at most 32% | 13.2% (10,306 of 78,003) | route-x, `make check-slvt` |
-| static IR drop per rail | 3% | fails: 5.62% on VDD, 5.59% on VSS on route-u's feed points (signoff-x), not yet read on route-x's own, fed at all 164 supply pins of each net, at the kit's macro power (66.01 mW in all) | signoff-x2 |
+| static IR drop per rail | 3% | fails: 5.62% on VDD (35.4 mV), 5.60% on VSS (35.3 mV), fed at all 164 supply pins of each net, at the kit's macro power (66.01 mW in all) | signoff-x2 |
 | M6 / M7 strap track share | at most 15% / 25% | 14.2% / 24.9% | route-x, `make check-straps` |
 | outline and starting utilization | 1.2:1 at 48%, die at most 55,600 um2 | 1.2000:1, 48.35%, 257.256 x 214.380 um (55,151 um2) | route-x, `make check-outline`, signoff-x2 |
 | scan | 12 chains | 12 chains of 906 or 907 flip-flops; 1,035 shifts through every chain pass on the final netlist | route-x, `make check-scan` |
@@ -145,7 +145,7 @@ Open (each failure of sign-off is a row of signoff/pending):
   at the late aim; route-u's 341.6 ps midway was about 358.7 ps late by the derate alone, and more by the
   slews (runs/route-x.rst).
 
-- Static IR drop: 5.62% and 5.59% against 3% on route-x with route-u's feed points (signoff-x; 5.45% and 5.39% on signoff-u), fed at every
+- Static IR drop: 5.62% on VDD and 5.60% on VSS against 3% (signoff-x2; 5.45% and 5.39% on signoff-u), fed at every
   supply pin, at the kit's macro power (66.01 mW). The drop lies along the straps at their shares (M6 14.2%, M7 25.0%). 3% would need
   about 2.6 times the M7 metal, about 66% of its tracks (runs/grid-c.rst), so the requirements conflict here.
   Three attempts are recorded: route-m's grid fed at the M7 ends (12.6% at the old macro power, 6.8%/7.6% at the
