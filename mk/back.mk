@@ -11,7 +11,7 @@ klayout -zz -rd design=lsu -rd def_file=$(FLOW_BUILD)/final/lsu.def -rd out=$(FL
   -rd gds_files="$(abspath $(GDS_CELLS))" -rd black_boxes='fakeram' -r flow/gds.py
 endef
 
-.PHONY: cts route final views eco eco-clock eco-setup eco-hold eco-supply eco-recover check-insertion
+.PHONY: cts route final views eco eco-clock eco-setup eco-hold eco-grid eco-supply eco-recover check-insertion
 
 # clock tree, routing and the final database, each stage reading the database of the one before
 $(FLOW_BUILD)/cts/cts.odb: $(call stage_inputs,$(FLOW_BUILD)/place/placed.odb,flow/cts.tcl flow/clocks.tcl)
@@ -57,7 +57,8 @@ route: $(FLOW_BUILD)/route/detailed.odb
 final: $(FLOW_BUILD)/final/lsu.gds $(FLOW_BUILD)/final/lsu.png
 
 # Repair on the routed database: clock pins over their slew or insertion targets, setup by cell swaps and then
-# by sizing and buffering, then hold with delay cells. Each step rewrites the final database, and the GDS is
+# by sizing and buffering, then hold with delay cells, and last the macro grids' M5 joined across the rows
+# between stacked macros, which adds supply metal only. Each step rewrites the final database, and the GDS is
 # streamed again at the end.
 eco: $(FLOW_BUILD)/final/lsu.odb
 	mkdir -p $(FLOW_BUILD)/logs
@@ -66,6 +67,7 @@ eco: $(FLOW_BUILD)/final/lsu.odb
 	$(OPENROAD) -threads 1 -log $(FLOW_BUILD)/logs/eco_apply.log flow/eco_apply.tcl
 	ECO_REPAIR=setup $(OPENROAD) -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/logs/eco_setup.log flow/eco_repair.tcl
 	ECO_REPAIR=hold $(OPENROAD) -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/logs/eco_hold.log flow/eco_repair.tcl
+	$(OPENROAD) -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/logs/eco_grid.log flow/eco_grid.tcl
 	$(stream_gds)
 
 # Static drop steps, run by hand and outside make eco and CI until a build keeps every other figure
@@ -87,6 +89,10 @@ eco-recover: $(FLOW_BUILD)/final/lsu.odb
 eco-clock: $(FLOW_BUILD)/final/lsu.odb
 	mkdir -p $(FLOW_BUILD)/logs
 	$(OPENROAD) -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/logs/eco_clock.log flow/eco_clock.tcl
+
+eco-grid: $(FLOW_BUILD)/final/lsu.odb
+	mkdir -p $(FLOW_BUILD)/logs
+	$(OPENROAD) -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/logs/eco_grid.log flow/eco_grid.tcl
 
 eco-setup eco-hold: eco-%: $(FLOW_BUILD)/final/lsu.odb
 	mkdir -p $(FLOW_BUILD)/logs

@@ -261,7 +261,7 @@ cheaper or placed elsewhere.
 | `make bench` | the twelve testbench runs in Verilator |
 | `make place` | synthesis and the flow through detailed placement, with the layout picture |
 | `make cts`, `make route`, `make final` | the clock tree, the global and detailed route, and the final database with its GDS and picture |
-| `make eco` | the ECO on the routed database, each step in a session of its own: clock pins over 57 ps at TT or later than 347 ps late at SS mended by moving, sizing or re-hanging their leaf driver (flow/eco_clock.tcl); data-path cells on failing setup paths swapped to SLVT and input paths that miss hold against sign-off's reference swapped to RVT (flow/eco.tcl); registers still short of setup clocked later by buffers on their leaf net, then hold repaired with delay cells (flow/eco_repair.tcl); the GDS streamed again. `make eco-clock`, `make eco-setup` and `make eco-hold` run one step |
+| `make eco` | the ECO on the routed database, each step in a session of its own: clock pins over 57 ps at TT or later than 347 ps late at SS mended by moving, sizing or re-hanging their leaf driver (flow/eco_clock.tcl); data-path cells on failing setup paths swapped to SLVT and input paths that miss hold against sign-off's reference swapped to RVT (flow/eco.tcl); registers still short of setup clocked later by buffers on their leaf net, then hold repaired with delay cells (flow/eco_repair.tcl); the macro grids' M5 stripes joined across the rows between stacked macros where M5 is free, supply metal only (flow/eco_grid.tcl); the GDS streamed again. `make eco-clock`, `make eco-setup`, `make eco-hold` and `make eco-grid` run one step |
 | `make views` | the hand-off views (GDS, LEF abstract, late and early Liberty at SS and FF, netlists, SPEF, SDC), one session a corner, checked against the block; `make views-update` copies the committed ones; `make power-report` adds the power and drop reports from the last sign-off run |
 | `make pictures`, `make images` | the floorplan, clock-tree and congestion pictures, and their copies in doc/images |
 | `make own-checks` | the project's own checks: `check-scan`, `four-state`, `check-idle`, `check-gds`, `check-straps`, `check-slvt`, `check-outline`, `check-insertion`; `make idle-ss` reports the idle ratio at SS too |
