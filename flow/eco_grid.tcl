@@ -15,6 +15,14 @@
 # every signal, the pieces added 0.16 fF to a 23 fF net of the worst path and took 0.37 ps of its slack.) Nor
 # does a piece cross an M4 or M6 wire of those nets, or come within 200 nm of one seen from above. A gap
 # with no room stays open and is listed. The parasitics are extracted again at the end and timing is reported.
+#
+# Pieces may cross clock wires on M4 and M6. Kept off the clock nets above the port registers and the guarded
+# paths' registers as well, the stage placed 84 pieces on route-x's database, and the recomputed drop stayed
+# at 5.48% on VDD and 5.40% on VSS. Crossing them, 143 pieces left every clock figure of sign-off in place
+# to 0.01 ps, but the port register that sign-off takes as the reference for the input budgets, the one
+# nearest their mean arrival, became another one whose late arrival is 1.5 ps later at SS, and the input path
+# from iss_sta_valid to a clock gate's enable went from +0.4 to -1.2 ps. flow/eco_grid_swaps.tsv, applied
+# after this stage, swaps a cell of that path, which only sign-off's choice of reference makes short.
 
 set ::clock_tree_built 1
 source flow/load.tcl
@@ -92,8 +100,9 @@ foreach path_end $guarded_ends {
     }
   }
 }
+set guarded_count [llength $guarded_ends]
 puts [format "eco_grid: %d nets on the paths of %d endpoints within %.0f ps of their setup limit at SS" \
-  [dict size $guarded] [llength $guarded_ends] $guard_slack]
+  [dict size $guarded] $guarded_count $guard_slack]
 
 set path_itr [odb::dbWirePathItr]
 set path [odb::dbWirePath]

@@ -58,8 +58,9 @@ final: $(FLOW_BUILD)/final/lsu.gds $(FLOW_BUILD)/final/lsu.png
 
 # Repair on the routed database: clock pins over their slew or insertion targets, setup by cell swaps and then
 # by sizing and buffering, then hold with delay cells, and last the macro grids' M5 joined across the rows
-# between stacked macros, which adds supply metal only. Each step rewrites the final database, and the GDS is
-# streamed again at the end.
+# between stacked macros, which adds supply metal only, with the cell swap that sign-off's timing of that
+# layout asked for (flow/eco_grid_swaps.tsv, reasons in flow/eco_grid.tcl). Each step rewrites the final
+# database, and the GDS is streamed again at the end.
 eco: $(FLOW_BUILD)/final/lsu.odb
 	mkdir -p $(FLOW_BUILD)/logs
 	$(OPENROAD) -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/logs/eco_clock.log flow/eco_clock.tcl
@@ -68,6 +69,8 @@ eco: $(FLOW_BUILD)/final/lsu.odb
 	ECO_REPAIR=setup $(OPENROAD) -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/logs/eco_setup.log flow/eco_repair.tcl
 	ECO_REPAIR=hold $(OPENROAD) -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/logs/eco_hold.log flow/eco_repair.tcl
 	$(OPENROAD) -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/logs/eco_grid.log flow/eco_grid.tcl
+	ECO_SWAPS=flow/eco_grid_swaps.tsv $(OPENROAD) -threads 1 -log $(FLOW_BUILD)/logs/eco_grid_swaps.log \
+	  flow/eco_apply.tcl
 	$(stream_gds)
 
 # Static drop steps, run by hand and outside make eco and CI until a build keeps every other figure
@@ -93,6 +96,8 @@ eco-clock: $(FLOW_BUILD)/final/lsu.odb
 eco-grid: $(FLOW_BUILD)/final/lsu.odb
 	mkdir -p $(FLOW_BUILD)/logs
 	$(OPENROAD) -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/logs/eco_grid.log flow/eco_grid.tcl
+	ECO_SWAPS=flow/eco_grid_swaps.tsv $(OPENROAD) -threads 1 -log $(FLOW_BUILD)/logs/eco_grid_swaps.log \
+	  flow/eco_apply.tcl
 
 eco-setup eco-hold: eco-%: $(FLOW_BUILD)/final/lsu.odb
 	mkdir -p $(FLOW_BUILD)/logs
