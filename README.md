@@ -29,10 +29,14 @@ insertion delay, 355.9 ps late to the latest core register against 350, and the 
 (commit 3fb8e3e, run route-u) and release 1.0 (commit 4ad1ad0, run route-l) are described below.
 
 The static drop of route-x (5.62% on VDD, 5.60% on VSS) is worse than the 5.45% and 5.39% listed for route-u.
-Its two peaks are clock buffers on rail stretches beside macro halos, fed from one end only (runs/route-y.rst).
-flow/eco_supply.tcl moves such cells, and `make eco-supply` and `make eco-recover` run it and the leakage
-recovery by hand on the final database, outside `make eco` and CI. Their build, route-y, moved 110 cells ahead
-of the clock ECO, which then did not finish, so no layout with them exists and route-x stays the layout of record.
+Most of it is strap drop over the data-macro field, where the macro grids' M5 stripes stop short of each other
+between stacked macros (runs/route-z.rst). Since commit 93e5b5c, `make eco` ends with flow/eco_grid.tcl, which
+joins those stripes where M5 is free and adds supply metal only, and a cell swap that sign-off's timing of that
+layout asked for. On a copy of route-x's database sign-off read 5.34% on VDD and 5.30% on VSS with it, and every
+setup, hold and clock figure at or above route-x's. Its clean build, route-z, is in progress, so the figures
+below are still route-x's. The supply stage that moves clock cells off weakly fed rail ends (flow/eco_supply.tcl,
+runs/route-y.rst) and the leakage recovery stay outside `make eco` and CI; `make eco-supply` and `make
+eco-recover` run them by hand at commit 7819882 and later.
 
 The folder doc/ holds the specification, the interface (every port and register), the integration notes,
 the design review and the model-checking record. The folder runs/ holds the table of flow runs and a
