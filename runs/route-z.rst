@@ -98,7 +98,39 @@ Each guard came from a trial on a copy of route-x's final database:
 The build
 =========
 
-route-z is ``make signoff`` in a new clone of commit 93e5b5c with an empty
-build folder, started at 16:26. It was in progress when this record was
-written.
+route-z is ``make signoff`` in a new clone of commit 13d6211 with an empty
+build folder, started at 20:53 and run without a stop. From 93e5b5c to 13d6211
+only the supply stage's comments, the swap list, the rule that applies it and
+the documents changed. A first clone of 93e5b5c, taken on to ec59dca during
+detailed routing, reached its sign-off step, and then the machine was replaced,
+which ended the run with no verdict; up to the views its figures were those
+below.
 
+.. list-table:: stage times of route-z (log files' times)
+   :header-rows: 1
+
+   * - stage
+     - ended
+   * - synthesis, floorplan, grid and scan
+     - 21:03
+   * - global placement, chains, repair and detailed placement
+     - 21:55
+   * - clock tree
+     - 22:12
+   * - global route and its repair
+     - 23:12
+   * - detailed route (82.6 minutes at 14 threads)
+     - 00:40
+   * - final database and GDS
+     - 00:46
+
+The final stage repeated route-x: setup -51.12 ps and hold -10.79 ps at SS in
+the flow's report.
+
+The ECO and the sign-off step were in progress when this part of the record
+was written.
+
+Results
+=======
+
+To come from the sign-off step of this build.
