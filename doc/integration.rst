@@ -10,20 +10,16 @@ edge. The block uses metal up to M7 only. Ports, handshakes and registers are
 specified in the interface document, and budgets and sizes in the specification.
 
 The block is not signed off. Every figure below names the run that made it, and
-the items still open are given at the end. The committed views, the loops and
-the clock figures are those of run route-x, the build of the current RTL and
-flow (one ``make signoff`` in a clean clone with an empty build folder, taken
-on twice from the tree stage), and its sign-off run signoff-x2. The other
-tables, the power, supply and model comparisons among them, are still those of
-run route-u, release 1.1's build: one ``make signoff`` in a clean clone of
-commit e9b3f93 with an empty build folder, which ran the RTL of that release
-through every stage, the ECO, the views and sign-off (signoff-u), and from
-``make power-report`` and ``make macro-power`` run on it afterwards. Sign-off
-reads 66.01 mW on route-x against route-u's 66.11 mW.
-The release bars were applied to the same database in run release-u. Run
-route-tx, a build of the same flow whose ECO steps ran by hand in another order,
-gave the same figures within 3 ps at the ports. The block has the grid of run
-route-q.
+the items still open are given at the end. The layout handed off is run
+route-z: one ``make signoff`` in a clean clone of commit 13d6211 with an empty
+build folder, the RTL and flow of run route-x with the macro grids' M5 stripes
+joined between stacked macros as the last step of the ECO. Its sign-off step
+is signoff-z, and the release bars were applied to the same database in run
+release-z. The committed views, the pin table, the clock and model figures and
+the drop figures in the text are route-z's. The power, current, drop and macro
+tables are still route-u's (signoff-u): ``make power-report`` and ``make
+macro-power`` read a finished sign-off run, and signoff-z was still running
+when these notes were written. Release 1.1's build is run route-u.
 
 On a later database the generated tables are printed again as follows. ``make
 views`` writes the comparison tables beside the views and the insertion figures
@@ -35,14 +31,14 @@ VIEWS_RUN=<run>`` the macro table to ``macro_power.rst``, and
 Outline and pins
 ================
 
-The block is 256.932 um wide and 214.110 um high (1.2:1), with the core 2.7 um
+The block is 257.256 um wide and 214.380 um high (1.2:1), with the core 2.7 um
 inside the die on every side. The LEF abstract covers the whole outline with
 obstructions on M1 to M7, so nothing of the chip can be routed over the block.
 It has 1,606 signal pins and two supply pins, VDD and VSS.
 
 Signal pins are 24 nm wide and 84 nm deep, at the die edge. The table gives
 each group's span along its edge, measured from the south-west corner (run
-route-u, whose signal pins are those of route-m).
+route-z, whose signal pins are those of route-x).
 
 .. list-table::
    :header-rows: 1
@@ -64,140 +60,143 @@ route-u, whose signal pins are those of route-m).
      - ``iss_sta_*``
      - M4
      - 209
-     - 26.700
-     - 89.820
+     - 26.748
+     - 89.916
    * - west
      - ``flush_*``
      - M4
      - 14
-     - 90.108
-     - 94.092
+     - 90.252
+     - 94.188
    * - west
      - ``rob_alloc_*``
      - M4
      - 4
-     - 94.380
-     - 95.292
+     - 94.476
+     - 95.388
    * - west
      - ``rob_recover_*``
      - M4
      - 13
-     - 95.580
-     - 99.228
+     - 95.724
+     - 99.372
    * - west
      - ``rob_retire_*``
      - M4
      - 4
-     - 99.516
-     - 100.428
+     - 99.660
+     - 100.572
    * - west
      - ``rob_sq_*``
      - M4
      - 6
-     - 100.764
-     - 102.252
+     - 100.860
+     - 102.396
    * - west
      - ``rst_n``
      - M4
      - 1
-     - 102.588
-     - 102.588
+     - 102.684
+     - 102.684
    * - west
      - ``wb_st_*``
      - M4
      - 11
-     - 102.876
-     - 105.900
+     - 103.020
+     - 106.044
    * - west
      - ``clk``
      - M4
      - 1
-     - 107.052
-     - 107.052
+     - 107.196
+     - 107.196
    * - west
      - ``iss_ld0_*``
      - M4
      - 210
-     - 108.156
-     - 145.212
+     - 108.300
+     - 145.404
    * - west
      - ``wb_ld0_*``
      - M4
      - 75
-     - 145.356
-     - 158.508
+     - 145.548
+     - 158.700
    * - west
      - ``iss_ld1_*``
      - M4
      - 210
-     - 158.652
-     - 195.708
+     - 158.892
+     - 195.996
    * - west
      - ``wb_ld1_*``
      - M4
      - 75
-     - 195.900
-     - 209.004
+     - 196.140
+     - 209.292
    * - north
      - ``dtlb_req0_*``
      - M5
      - 53
      - 5.484
-     - 54.684
+     - 54.732
    * - north
      - ``dtlb_req1_*``
      - M5
      - 53
-     - 55.596
-     - 104.796
+     - 55.692
+     - 104.940
    * - north
      - ``dtlb_req2_*``
      - M5
      - 53
-     - 105.756
-     - 154.956
+     - 105.900
+     - 155.148
    * - north
      - ``dtlb_rsp0_*``
      - M5
      - 34
-     - 155.916
-     - 187.116
+     - 156.108
+     - 187.356
    * - north
      - ``dtlb_rsp1_*``
      - M5
      - 34
-     - 188.076
-     - 219.276
+     - 188.316
+     - 219.564
    * - north
      - ``dtlb_rsp2_*``
      - M5
      - 34
-     - 220.236
-     - 251.436
+     - 220.524
+     - 251.772
    * - east
      - ``l2_req_*``
      - M4
      - 173
      - 5.340
-     - 119.292
+     - 119.484
    * - east
      - ``l2_rsp_*``
      - M4
      - 135
-     - 119.964
-     - 208.764
+     - 120.108
+     - 209.052
    * - south
      - ``axil_*``
      - M5
      - 108
      - 5.916
-     - 204.588
+     - 204.828
    * - south
      - ``scan_*``
      - M5
      - 25
-     - 206.460
-     - 251.004
+     - 206.700
+     - 251.340
+check_lef: VDD pins north 47, south 47, west 35, east 35
+check_lef: VSS pins north 47, south 47, west 35, east 35
+check_lef: PASS, build/lsu/views/lsu.lef on M1 to M7, 257.256 by 214.38 um
 
 The clock enters on M4 at the middle of the west edge, at y = 107.052 um.
 
@@ -208,7 +207,7 @@ The supply pins are the ends of the power straps where they cross the 2.7 um
 die margin. The M7 straps run vertically in VDD and VSS pairs, 0.544 um wide,
 and end in a pin shape on the north and on the south edge. The M6 straps run
 horizontally in pairs, 0.288 um wide, and end in a pin shape on the east and on
-the west edge. The committed abstract is route-u's, on route-q's grid, with
+the west edge. The committed abstract is route-z's, on route-q's grid, with
 47 M7 pairs at a 5.4 um pitch and 35 M6 pairs at 6.0 um, 164 shapes a rail.
 
 .. list-table::
@@ -239,7 +238,7 @@ length. The chip must feed every supply pin of the block: the M7 strap ends on
 the north and south edges and the M6 strap ends on the east and west edges.
 Sign-off's drop figure assumes a source at each of them, since its
 configuration gives a feed point at every pin shape, 164 a rail. The current
-table in the power section shows how much each edge carries on route-u.
+table in the power section shows how much each edge carries on route-z.
 
 Scheduler and ROB
 =================
@@ -356,23 +355,24 @@ counts.
      - 167.9
      - 173.8
 
-The figures are those of ``make compare-views`` on route-x, with an ideal edge
+The figures are those of ``make compare-views`` on route-z, with an ideal edge
 at the pin. Balance the chip's tree against the mean. The specification allows
 350 ps to the core registers and 420 ps through the divider at SS with OCV,
 and ``make check-insertion`` judges them on the late arrival, with the 1.05
 late derate of the constraints on every clock cell and net. With the BUFx4
-driver of the constraints on ``clk``, the final database of route-x, as the
+driver of the constraints on ``clk``, the final database of route-z, as the
 last ECO step left it, reaches the core registers at 237.0 to 331.6 ps midway
 (mean 280.7 ps) at SS, and its latest core register at 355.9 ps late, 5.9 ps
 over the limit. Through the divider the registers lie at 252.8 to 274.1 ps
 midway (mean 265.6 ps) and 296.6 ps late, inside the limit. At FF the core
 registers lie at 141.1 to 228.1 ps midway (mean 182.2 ps). The Liberty models
-of route-x carry the tree as ``min_clock_tree_path`` and
+of route-z carry the tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk``, 155.9 and 375.8 ps at SS and 108.3 and
 243.3 ps at FF. These span every clock pin, the clock gates and both edges
 included, so they are wider than the register figures above.
 
-Sign-off's clocks check passes on route-x (signoff-x2). The worst register
+Sign-off's clocks check passed on route-x (signoff-x2); on route-z it had not
+ended when these notes were written. The worst register
 clock pin has 53.9 ps of slew at TT against the limit of 60 ps, and sign-off
 records the port registers of ``clk`` within 42.8 ps of the mean arrival
 against 55.6 ps.
@@ -501,7 +501,7 @@ output carries 5 fF. Clock uncertainty is 30 ps for setup and 8 ps for hold, wit
 5% derates on cells and wires and 10% on the macros.
 
 Hold inside the block has at least 5.2 ps of slack at FF in both modes, after
-the 8 ps uncertainty (signoff-u). A chip-level run that times the block flat,
+the 8 ps uncertainty (signoff-z). A chip-level run that times the block flat,
 from its netlist and SPEF, puts the chip's own clock arrival and derates on the
 block's register-to-register paths and can read their hold a few picoseconds
 worse than the block alone. Such a run must report hold on those paths as well
@@ -823,16 +823,12 @@ Current and IR drop
      - -15.1
      - ``clkbuf_0__067208_`` (135.2, 91.3)
 
-Sign-off's ir check on route-u (signoff-u) reads 5.453% (34.35 mV) on VDD and
-5.392% (33.97 mV) on VSS, with the worst node at the clock buffer
-``clkbuf_0__067208_`` on both rails. On VDD the table names the filler cell
-beside that buffer, which has the same voltage.
-
-Sign-off's power and ir checks on earlier grids, on the final database before
-any ECO and with the macros at their models' power, read 6.80% (42.8 mV) on VDD
-and 7.58% (47.8 mV) on VSS on route-m's grid fed at the M7 pins (run route-p),
-and 5.62% (35.4 mV) and 5.54% (34.9 mV) on route-q's grid fed at every pin (run
-route-q). route-u has route-q's grid and the same feed.
+Sign-off's ir check on route-z (signoff-z) had not ended when these notes were
+written. Sign-off of a copy of route-x's database with the same 143 pieces read
+5.3437% (33.7 mV) on VDD and 5.301% (33.4 mV) on VSS (runs/route-z.rst), and
+route-x's own sign-off (signoff-x2) 5.62% and 5.60%. The block's M6 and M7 straps stand at their shares (14.2% and
+24.9% of the tracks), and the macro grids' M5 stripes are joined between
+stacked macros wherever that M5 is free (143 of 364 gaps).
 
 The specification's limit is 3% of 0.63 V, 18.9 mV per rail, for the block and
 the chip grid together, since their drops add. The block alone takes more than
@@ -920,8 +916,8 @@ propagated clock. OpenSTA then takes each check from one model:
      - hold constraints of the inputs, earliest clock to output
 
 A timer that reads the late model alone takes its latest clock to output for
-hold as well, which is up to 48.7 ps later than the block's earliest arrival at
-SS (``dtlb_req1_vpn[30]``) and 30.3 ps at FF (``scan_out[2]``) on route-u.
+hold as well, which is up to 57.2 ps later than the block's earliest arrival at
+SS (``dtlb_req0_vpn[21]``) and 27.8 ps at FF (``scan_out[7]``) on route-z.
 With an ideal clock OpenSTA subtracts the model's clock tree path from every arc,
 so the block is not timed as built. These limits apply:
 
@@ -929,25 +925,25 @@ so the block is not timed as built. These limits apply:
   figure of such a path is an estimate.
 * The models leave out the 5% derates of the block's own timing, and a chip's
   cell derates do not reach their scalar setup and hold constraints. With the
-  derates the block's port figures move by up to 36.4 ps (setup), 35.1 ps
-  (hold) and 36.0 ps (clock to output) at SS, and by up to 23.2, 21.8 and
-  22.4 ps at FF (route-u).
+  derates the block's port figures move by up to 32.4 ps (setup), 32.1 ps
+  (hold) and 34.3 ps (clock to output) at SS, and by up to 20.2, 19.2 and
+  22.2 ps at FF (route-z).
 * Setup and hold are scalars, figured with an ideal input edge. With the
   specification's BUFx4 driver on every input, the clock's among them, the
   block's own setup and hold figures at SS differed from the model's by up to
   22.5 ps (``dtlb_rsp2_ppn[1]``) and 21.4 ps (``axil_wvalid``) on route-j (run
   views-a), most on ports that fan out to many registers. No later run,
-  route-u included, has repeated this comparison.
+  route-z included, has repeated this comparison.
 
 ``scripts/compare_views.tcl`` (``make compare-views``) compares both models of
 each corner with the block's own timing at every port, with the block
 constrained as the models were written. It judges the setup and hold of each
 input in both models, the late clock to output against the block's latest
 arrival and the early one against its earliest. It fails when a figure lies
-more than 2 ps from the block's. On route-u the largest differences in both
+more than 2 ps from the block's. On route-z the largest differences in both
 models of each corner were these:
 
-.. list-table:: Model less block, largest difference (ps), run route-u
+.. list-table:: Model less block, largest difference (ps), run route-z
    :header-rows: 1
    :widths: 12 12 16 16 44
 
@@ -960,22 +956,22 @@ models of each corner were these:
      - late
      - 0.00
      - 0.00
-     - -0.13 (``dtlb_req1_vpn[6]``)
+     - -0.19 (``l2_req_addr[14]``)
    * - SS
      - early
      - 0.00
      - 0.00
-     - -0.16 (``dtlb_req1_vpn[43]``)
+     - +0.23 (``dtlb_req1_vpn[32]``)
    * - FF
      - late
      - 0.00
      - 0.00
-     - -0.10 (``dtlb_req1_vpn[41]``)
+     - -0.10 (``dtlb_req2_vpn[16]``)
    * - FF
      - early
      - 0.00
      - 0.00
-     - +0.11 (``wb_st_rob_tag[1]``)
+     - +0.12 (``axil_rresp[1]``)
 
 The script writes every port's figures to ``compare/ss.tsv`` and
 ``compare/ff.tsv`` beside the views.
@@ -983,12 +979,12 @@ The script writes every port's figures to ``compare/ss.tsv`` and
 Open items
 ==========
 
-The block is not signed off. Sign-off of route-x with its own views and feed points (signoff-x2) ends
-SIGNOFF OPEN, with 29 checks passing and the static drop open on its pending
-row, and the project's own insertion check fails.
-Among the checks that pass are slack (setup and hold at every corner in both
-modes), clocks (clock-pin slew and port skew), electrical, routing, DRC, LVS and
-the rebuilt views. Two items fail on the block.
+The block is not signed off. Sign-off of route-z (signoff-z, and release-z
+with the release bars) was still running when these notes were written; among
+the checks finished, slack (setup and hold at every corner in both modes),
+electrical, DRC, LVS, power and grid pass, and signoff-z's rebuilt check failed
+on route-x's committed models, which route-z's have since replaced. Two items
+fail on the block.
 
 .. list-table::
    :header-rows: 1
@@ -1001,14 +997,15 @@ the rebuilt views. Two items fail on the block.
      - 355.9 ps late to the latest core register (331.6 ps midway), after
        the clock ECO took it from 390.9 ps. Through the divider 296.6 ps late
        against 420 ps.
-     - route-x, ``make check-insertion``
+     - route-z, ``make check-insertion``
    * - static IR drop, 3% per rail
-     - 5.62% (35.4 mV) on VDD and 5.60% (35.3 mV) on VSS, fed at all 164 supply pins of each net, with the macros at the
-       kit's model power (66.01 mW in all at SS). The drop lies along the
-       straps, which stand at their shares (M6 14.2%, M7 24.9%). 3% would need
-       about 2.6 times the M7 metal, about 66% of its tracks against the 25%
-       share, so the requirements' drop limit and strap shares conflict.
-     - signoff-x2
+     - route-z not read at this commit; 5.34% on VDD and 5.30% on VSS on a copy of route-x with the same supply metal, fed at all
+       164 supply pins of each net, with the macros at the kit's model power
+       (66.01 mW in all at SS). The drop lies along the straps, which stand
+       at their shares (M6 14.2%, M7 24.9%). 3% would need about 2.6 times the
+       M7 metal, about 66% of its tracks against the 25% share, so the
+       requirements' drop limit and strap shares conflict.
+     - signoff-z
 
 For the chip's clock tree, the insertion figures above are the ones to balance
 against. For hold at the block's outputs, use the early models (see the timing

@@ -1039,6 +1039,14 @@ supply bars and carry the macro current up to the M6 straps. The macro grids
 keep a 2 um halo, cut to 0.3 um on the south side of the tag copies so that
 the core's M5 VSS stripes reach the VSS rail of the top row beneath them
 (y = 162.54 um). With the full halo that rail was fed only along M1 and M2.
+pdngen ends the macro stripes about 2 um inside each macro's top and bottom
+edges, so in a column of stacked macros they stop short of each other. The
+ECO's supply stage (flow/eco_grid.tcl) joins each of them to the next stripe
+of its net in the macro above with a piece of the same width, and puts the
+grid's M5 to M6 via on each strap that crosses the piece, wherever the M5 of
+the gap is free and no wire of a near-critical path crosses it: 143 of the
+364 gaps on the handed-off layout (run route-z). The pieces are supply metal
+only.
 The seven-metal platform is derived at build time from the installed PDK by
 removing M8, M9, V7 and V8 only, so the PDK's DRC and LVS decks still apply.
 
@@ -1187,10 +1195,17 @@ stripes carry part of the current, and sign-off measures less.
      - 66.99 mW
      - 5.62% (35.4 mV)
      - 5.54% (34.9 mV)
+   * - route-z
+     - this one, with the macro stripes joined between stacked macros
+     - every pin
+     - 66.01 mW
+     - not read at this commit
+     - not read at this commit
 
-Both runs are sign-off's power and ir checks on the final database, before any
-ECO. The worst cells of route-q lie at mid-height of the data field
-(``clock_split_44`` at 135.2, 106.1 um on VDD and ``clock_macro_4`` at 150.1,
+route-p and route-q are sign-off's power and ir checks on the final database,
+before any ECO; route-z is the sign-off step of the handed-off layout
+(signoff-z), after the ECO. The worst cells of route-q lie at mid-height of
+the data field (``clock_split_44`` at 135.2, 106.1 um on VDD and ``clock_macro_4`` at 150.1,
 107.5 um on VSS). route-p's worst VSS cell stood on the rail beneath the tag
 copies, which the core's M5 stripes now reach.
 

@@ -326,6 +326,15 @@ table.
      - 0
      - 0 after the supply stage
      - not read
+   * - route-z
+     - 5fa72fe
+     - final after make eco with the macro grids' M5 joined, make signoff of 13d6211 (sign-off's slack check)
+     - +0.35
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - not read
 
 Sign-off checks that decided something are recorded too: mutants-baseline (the
 mutant check's baseline failing on the flattened RTL, and its fix). grid-a
@@ -361,6 +370,9 @@ buffers kept, which took 12 minutes against 20, and route-w that change
 carried to a clean build, which stopped in the clock ECO. route-x records the
 build of the store commit's shorter loop with the insertion delay judged late,
 its three tree stages and its sign-off runs signoff-x and signoff-x2. route-y
-records where route-x's drop rose and the supply stage that was not laid out. ci-chains records
+records where route-x's drop rose and the supply stage that was not laid out. route-z
+records the macro grids' M5 joined between stacked macros, its what-ifs, and
+the clean build of the handed-off layout with its sign-off runs signoff-z and
+release-z. ci-chains records
 the floorplan check's chain test on a copy that CI stitches after global
 placement, with the two bad inputs on which it failed.

@@ -123,14 +123,90 @@ below.
      - 00:40
    * - final database and GDS
      - 00:46
+   * - clock ECO (three edits, two incremental routes)
+     - 01:42
+   * - SLVT swaps and later capture clocks
+     - 01:54
+   * - hold repair and its incremental route
+     - 02:33
+   * - supply stage and the cell swap
+     - 02:42
+   * - views at SS and FF, both compared with the block
+     - 03:07
+   * - sign-off step beside the own checks, and the power report
+     - running at 04:15
 
 The final stage repeated route-x: setup -51.12 ps and hold -10.79 ps at SS in
-the flow's report.
-
-The ECO and the sign-off step were in progress when this part of the record
-was written.
+the flow's report. The ECO repeated route-x's: the clock ECO sized
+``clkbuf_1_1__f__067637_``, ``clock_split_54`` and ``clkbuf_3_6__f__067633_``
+and left the latest core register at 355.9 ps late and the worst clock pin at
+53.9 ps at TT; the setup step swapped 608 cells to SLVT and needed no later
+capture clock; the hold step left the flow's setup at +0.35 ps and hold at
++0.30 ps. The supply stage found 1,577 nets on the paths of 272 endpoints
+within 30 ps of their setup limit, and among 342 macro-grid stripes placed
+143 pieces with 143 vias and left 221 gaps without room, the same pieces as on
+the copy of route-x (eco/grid.tsv). The flow's setup and hold stayed at +0.35
+and +0.30 ps, and the swap list then changed one cell. Both views' sessions
+passed their comparison with the block within 2.0 ps, with the same largest
+differences as the first clone's, and the insertion figures of route-x's views.
 
 Results
 =======
 
-To come from the sign-off step of this build.
+Sign-off's figures of route-z against route-x's (signoff-x2), both on
+the layout after the ECO:
+
+.. list-table:: before and after the supply stage
+   :header-rows: 1
+
+   * - figure
+     - route-x (signoff-x2)
+     - route-z (signoff-z)
+   * - static drop, VDD
+     - 5.6213% (35.4 mV at ``clock_split_15``)
+     - not read at this commit
+   * - static drop, VSS
+     - 5.5984% (35.3 mV at ``max_length18876``)
+     - not read at this commit
+   * - power at SS
+     - 66.01 mW
+     - 66.01 mW
+   * - setup slack in ``func``, SS / TT / FF
+     - +0.35 / +71.2 / +94.9 ps
+     - +0.35 / +71.2 / +94.9 ps
+   * - hold slack in ``func`` and ``shift``, SS / TT / FF
+     - +12.3 / +12.1 / +5.1 ps
+     - +12.3 / +12.1 / +5.2 ps
+   * - worst clock-pin slew at TT
+     - 53.9 ps
+     - not read at this commit
+   * - port registers from the mean arrival, ``func`` / ``shift`` at SS
+     - 42.616 / 42.815 ps
+     - not read at this commit
+   * - latest core register, late at SS (``make check-insertion``)
+     - 355.9 ps
+     - 355.9 ps
+   * - idle over busy at TT (``make check-idle``)
+     - 14.1% (2.208 of 15.701 mW)
+     - 14.1% (2.208 of 15.701 mW)
+   * - SLVT share (``make check-slvt``)
+     - 13.2% (10,306 of 78,003)
+     - 13.2% (10,306 of 78,003)
+   * - M6 / M7 strap share (``make check-straps``)
+     - 14.2% / 24.9%
+     - 14.2% / 24.9%
+   * - outline and die
+     - 257.256 x 214.380 um
+     - 257.256 x 214.380 um
+   * - shapes in the GDS (``make check-gds``)
+     - 1,133,311
+     - 1,133,454
+
+signoff-z and release-z (``signoff run signoff/lsu.toml --release`` in a clone
+of ee9b371, which holds route-z's views, on the same build folder) both started
+at 03:07 and were still running when this part of the record was written.
+Every check finished by then passed, except rebuilt in signoff-z, which failed
+on route-x's committed models: six entries in each differ, the setup
+constraints of ``iss_sta_valid`` (200.8 against 191.7 ps at SS, rise) and of
+``rob_alloc_valid[0]`` and ``[1]``. Sign-off's slack reports read as in the
+table, the power check 66.0148 mW.

@@ -15,28 +15,25 @@ half's pair facing a 20 um channel, the tag copies at the north edge of the west
 copies near the west edge. doc/images/clock.png shows route-t's clock tree and congestion.png the global
 router's map.
 
-**The block is not signed off.** The newest build is run route-x: the RTL of commit 5fa72fe, whose store
-commit starts its tag read in the cycle in which it takes a group from the store queue, with the flow of
-commit 5ae1f42, which judges the insertion delay on the late arrival at SS and copies an L2 link clock gate
-whose registers stand in two clusters (runs/route-x.rst). It is one `make signoff` in a clean clone with an
-empty build folder, stopped twice after the tree stage and taken on in the same clone from the tree stage
-each time. Its own sign-off step (signoff-x) ended SIGNOFF FAIL: rebuilt, four faults and
-record failed on route-u's committed views, feed points and recorded figures, and ir was open. Commit
-4cbb66f took route-x's views and feed points, and `signoff run signoff/lsu.toml --record` on the same
-database with them (signoff-x2) ended SIGNOFF OPEN: 29 checks pass, and ir fails on its row of signoff/pending (frozen, antenna and levels have nothing to judge, and record is not judged in a run that writes it). The project's own `make check-insertion` fails. Setup and hold are met at every corner in both modes, every clock pin is at or
-under 53.9 ps at TT, and the port registers are within 42.8 ps of the mean. Two targets are missed: the
-insertion delay, 355.9 ps late to the latest core register against 350, and the static IR drop. Release 1.1
-(commit 3fb8e3e, run route-u) and release 1.0 (commit 4ad1ad0, run route-l) are described below.
+**The block is not signed off.** The newest build, and the layout handed off, is run route-z: route-x's RTL
+(commit 5fa72fe) and flow, with one more step at the end of `make eco` that joins the macro grids' M5
+stripes between stacked macros where M5 is free, and a cell swap that sign-off's timing of that metal asked
+for (commits 93e5b5c and ec59dca, runs/route-z.rst). It is one `make signoff` in a clean clone of commit
+13d6211 with an empty build folder, run without a stop. Its sign-off step (signoff-z) and a run with the release bars on the same database (release-z), both
+started at 03:07, were still running when this commit landed: every check finished by then passed, except
+rebuilt in signoff-z, which failed on route-x's committed models (six entries in each differ); commit ee9b371
+took route-z's views, and release-z's rebuilt passed on them. The project's own `make
+check-insertion` fails. Setup and hold are met at every corner in both modes (signoff-z's slack check). On route-x every clock pin
+was at or under 53.9 ps at TT and the port registers within 42.8 ps of the mean; signoff-z's clocks check had
+not ended at this commit. Two targets are missed: the insertion
+delay, 355.9 ps late to the latest core register against 350, and the static IR drop, which signoff-z had not read when this commit landed (5.34% on VDD and 5.30% on VSS
+in a preview sign-off of a copy of route-x's database with the same 143 pieces, against the 5.45% and 5.39%
+listed for release 1.1). Release 1.1 (commit 3fb8e3e,
+run route-u) and release 1.0 (commit 4ad1ad0, run route-l) are described below.
 
-The static drop of route-x (5.62% on VDD, 5.60% on VSS) is worse than the 5.45% and 5.39% listed for route-u.
-Most of it is strap drop over the data-macro field, where the macro grids' M5 stripes stop short of each other
-between stacked macros (runs/route-z.rst). Since commit 93e5b5c, `make eco` ends with flow/eco_grid.tcl, which
-joins those stripes where M5 is free and adds supply metal only, and a cell swap that sign-off's timing of that
-layout asked for. On a copy of route-x's database sign-off read 5.34% on VDD and 5.30% on VSS with it, and every
-setup, hold and clock figure at or above route-x's. Its clean build, route-z, is in progress, so the figures
-below are still route-x's. The supply stage that moves clock cells off weakly fed rail ends (flow/eco_supply.tcl,
-runs/route-y.rst) and the leakage recovery stay outside `make eco` and CI; `make eco-supply` and `make
-eco-recover` run them by hand at commit 7819882 and later.
+Most of the static drop is strap drop over the data-macro field. The supply stage that moves clock cells off
+weakly fed rail ends (flow/eco_supply.tcl, runs/route-y.rst) and the leakage recovery stay outside `make eco`
+and CI; `make eco-supply` and `make eco-recover` run them by hand at commit 7819882 and later.
 
 The folder doc/ holds the specification, the interface (every port and register), the integration notes,
 the design review and the model-checking record. The folder runs/ holds the table of flow runs and a
@@ -44,34 +41,34 @@ record of each run that decided something, and views/ the committed hand-off vie
 
 ## Targets and results
 
-The routed figures come from run route-x (runs/route-x.rst). Sign-off's figures come from signoff-x2, a
-`signoff run signoff/lsu.toml --record` on route-x's database after its views were committed, and the project's
-own checks ran in route-x's `make signoff` on the same database. runs/signoff.csv holds signoff-x2's figures.
-The macros have a typical-only timing model, so paths through them are estimates in every timing figure.
+The routed figures come from run route-z (runs/route-z.rst) and its sign-off step signoff-z, and the
+project's own checks ran in route-z's `make signoff` on the same database. Where route-z's ECO left a figure
+as route-x had it, the row says so. runs/signoff.csv holds signoff-x2's figures. The macros have a
+typical-only timing model, so paths through them are estimates in every timing figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, no negative slack | met at every corner in both modes: +0.35 ps at SS, +71.2 ps at TT, +94.9 ps at FF in `func` (route-x before the ECO's cell swaps: -51.1 ps at SS) | signoff-x2 |
-| hold at SS, TT and FF, 8 ps uncertainty | no negative slack | met at every corner in both modes: +12.3 ps at SS, +12.1 ps at TT, +5.1 ps at FF in `func` and the same in `shift` (route-x before the ECO's hold step: -10.8 ps) | signoff-x2 |
-| insertion delay at SS with OCV, core / through the divider | 350 / 420 ps | core missed: latest core register 355.9 ps late (331.6 ps midway between early and late; 390.9 ps late before the clock ECO); through the divider 296.6 ps late, met | route-x, `make check-insertion` |
-| skew at port registers | 5% of the period (55.6 ps) | met: 42.8 ps from the mean | signoff-x2 |
-| clock-pin slew at TT | 60 ps | met: 53.9 ps at the worst clock pin (74.4 ps before the clock ECO) | signoff-x2 |
-| data-pin slew, load and fanout | Liberty's limits (320 ps) | met at every corner, every port buffered | signoff-x2 |
-| routing | no violation | no violation: the router ends with none and sign-off's routing check finds none | route-x, signoff-x2 |
-| GDS, DRC and LVS | clean | sign-off's drc and lvs pass (fakeram macros as black boxes) | signoff-x2 |
-| dual-load throughput | at least 2,000 loads per 1,000 cycles | 2,000 | bench `+test=workload`, signoff-x2 |
-| load plus store commit throughput | at least 2,000 per 1,000 cycles | 2,000 on an 8-byte store and a load allocated every cycle, with the ROB's ports registered on both sides (route-u's RTL: 1,882) | bench `+test=workload`, signoff-x2 |
-| isolated narrow stores (a limit of the unmasked macros) | reported | 500 per 1,000 cycles | bench `+test=workload`, signoff-x2 |
-| coverage | 90% of lines and branches | 99.7% / 99.4%, every mutant killed | signoff-x2 |
-| idle standard-cell power over 1,000 idle cycles, judged at TT | at most 15% of the workload's | 14.1% at TT (2.208 of 15.701 mW, extracted parasitics, clocks propagated); at SS, not judged, the same windows gave 26.1% on route-t, where leakage at 100 C dominates the idle window | route-x `make check-idle`, route-t `make idle-ss` |
-| SLVT share of instances | at most 32% | 13.2% (10,306 of 78,003) | route-x, `make check-slvt` |
-| static IR drop per rail | 3% | fails: 5.62% on VDD (35.4 mV), 5.60% on VSS (35.3 mV), fed at all 164 supply pins of each net, at the kit's macro power (66.01 mW in all) | signoff-x2 |
-| M6 / M7 strap track share | at most 15% / 25% | 14.2% / 24.9% | route-x, `make check-straps` |
-| outline and starting utilization | 1.2:1 at 48%, die at most 55,600 um2 | 1.2000:1, 48.35%, 257.256 x 214.380 um (55,151 um2) | route-x, `make check-outline`, signoff-x2 |
-| scan | 12 chains | 12 chains of 906 or 907 flip-flops; 1,035 shifts through every chain pass on the final netlist | route-x, `make check-scan` |
-| hand-off views | built and held to the committed ones | LEF, late and early Liberty at SS and FF and both SDC files match (sign-off's rebuilt in signoff-x2, after route-x's views were committed); each model within 2.0 ps of the block at its ports, early and late arcs | signoff-x2, route-x `make compare-views` |
-| size | reported (the requirements' 50,000 cells was an estimate) | 71,585 cells from synthesis at `SQ_DEPTH` 16 as sign-off counts them; 78,003 placed cells in the final database | signoff-x2 |
-| no shape on M8, M9, V7, V8 | none | none among 1,133,311 shapes of the final GDS | route-x, `make check-gds` |
+| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.111 ns, no negative slack | met at every corner in both modes: +0.35 ps at SS, +71.2 ps at TT, +94.9 ps at FF in `func`, as on route-x (route-z before the ECO's cell swaps: -51.1 ps at SS) | signoff-z |
+| hold at SS, TT and FF, 8 ps uncertainty | no negative slack | met at every corner in both modes: +12.3 ps at SS, +12.1 ps at TT, +5.2 ps at FF in `func` and the same in `shift` (route-x +5.1 ps at FF; route-z before the ECO's hold step: -10.8 ps) | signoff-z |
+| insertion delay at SS with OCV, core / through the divider | 350 / 420 ps | core missed: latest core register 355.9 ps late (331.6 ps midway between early and late; 390.9 ps late before the clock ECO); through the divider 296.6 ps late, met | route-z, `make check-insertion` |
+| skew at port registers | 5% of the period (55.6 ps) | met on route-x: 42.8 ps from the mean; route-z not read at this commit (the preview on route-x's copy read 42.624 ps in `func` and 42.823 ps in `shift` at SS, 0.008 ps over route-x's in each) | signoff-x2, preview |
+| clock-pin slew at TT | 60 ps | met on route-x: 53.9 ps at the worst clock pin (74.4 ps before the clock ECO); route-z's clocks check not read at this commit | signoff-x2 |
+| data-pin slew, load and fanout | Liberty's limits (320 ps) | met at every corner, every port buffered | signoff-z |
+| routing | no violation | no violation: the router ends with none and sign-off's routing check finds none | route-z, signoff-z |
+| GDS, DRC and LVS | clean | sign-off's drc and lvs pass (fakeram macros as black boxes) | signoff-z |
+| dual-load throughput | at least 2,000 loads per 1,000 cycles | 2,000 | bench `+test=workload`, signoff-z |
+| load plus store commit throughput | at least 2,000 per 1,000 cycles | 2,000 on an 8-byte store and a load allocated every cycle, with the ROB's ports registered on both sides (route-u's RTL: 1,882) | bench `+test=workload`, signoff-z |
+| isolated narrow stores (a limit of the unmasked macros) | reported | 500 per 1,000 cycles | bench `+test=workload`, signoff-z |
+| coverage | 90% of lines and branches | 99.7% / 99.4%, every mutant killed | signoff-z |
+| idle standard-cell power over 1,000 idle cycles, judged at TT | at most 15% of the workload's | 14.1% at TT (2.208 of 15.701 mW, extracted parasitics, clocks propagated); at SS, not judged, the same windows gave 26.1% on route-t, where leakage at 100 C dominates the idle window | route-z `make check-idle`, route-t `make idle-ss` |
+| SLVT share of instances | at most 32% | 13.2% (10,306 of 78,003) | route-z, `make check-slvt` |
+| static IR drop per rail | 3% | fails on route-x: 5.62% on VDD (35.4 mV), 5.60% on VSS (35.3 mV), fed at all 164 supply pins of each net, at the kit's macro power (66.01 mW in all); route-z not read at this commit (signoff-z still running); 5.34% and 5.30% in a preview on a copy of route-x with the same pieces | signoff-x2, preview (runs/route-z.rst) |
+| M6 / M7 strap track share | at most 15% / 25% | 14.2% / 24.9% | route-z, `make check-straps` |
+| outline and starting utilization | 1.2:1 at 48%, die at most 55,600 um2 | 1.2000:1, 48.35%, 257.256 x 214.380 um (55,151 um2) | route-z, `make check-outline`, signoff-z |
+| scan | 12 chains | 12 chains of 906 or 907 flip-flops; 1,035 shifts through every chain pass on the final netlist | route-z, `make check-scan` |
+| hand-off views | built and held to the committed ones | LEF, late and early Liberty at SS and FF and both SDC files match (sign-off's rebuilt in release-z, after route-z's views were committed; signoff-z ran on route-x's committed models, which differ from route-z's in six entries each); each model within 2.0 ps of the block at its ports, early and late arcs | release-z, route-z `make compare-views` |
+| size | reported (the requirements' 50,000 cells was an estimate) | 71,585 cells from synthesis at `SQ_DEPTH` 16 as sign-off counts them; 78,003 placed cells in the final database | signoff-z |
+| no shape on M8, M9, V7, V8 | none | none among 1,133,454 shapes of the final GDS | route-z, `make check-gds` |
 
 ## Pictures
 
@@ -106,17 +103,19 @@ Closed:
   cycles after a completion and allocates two cycles after a store credit, as the specification's loops
   assume, and the workload holds an 8-byte store and a load every cycle for 1,500 cycles. The commit run
   checks a lone full store's credit 5 cycles and a partial one's 6 cycles after retirement. Sign-off's
-  gate-level runs pass on route-x's synthesis and final netlists (signoff-x).
+  gate-level runs pass on route-z's synthesis and final netlists (signoff-z).
 - Size is reported, not a target: the requirements' 50,000 cells was an estimate, and at `SQ_DEPTH` 16 the
   frozen RTL synthesizes to about 71,000 standard cells with nothing padded or cut.
 - The full flow to a routed GDS on the seven-metal stack from a clean checkout: `make signoff` from an
   empty build folder, once without a stop on commit e9b3f93 (route-u, 3 h 34 min, runs/route-u.rst), and on
-  route-x's RTL and flow with two restarts at the tree stage in the same clone (runs/route-x.rst), with stage
-  rules that follow their inputs' content (runs/make-stamps.rst). It repeats exactly at its pinned thread
-  counts: route-u repeated route-t's figures through the route stage and the cell swaps.
+  route-x's RTL and flow with two restarts at the tree stage in the same clone (runs/route-x.rst), and
+  once without a stop on commit 13d6211 (route-z, runs/route-z.rst), with stage rules that
+  follow their inputs' content (runs/make-stamps.rst). It repeats exactly at its pinned thread counts:
+  route-u repeated route-t's figures through the route stage and the cell swaps, and route-z route-x's through
+  the final stage.
 - Routing: no violation. The stacked data macros stand 0.576 um apart.
-- Setup and hold at every corner in both modes (signoff-x2). The ECO swaps data-path cells to SLVT (608 on
-  route-x), clocks registers still short of setup later (none needed on route-x), and repairs hold with delay
+- Setup and hold at every corner in both modes (signoff-z). The ECO swaps data-path cells to SLVT (608 on
+  route-x and route-z), clocks registers still short of setup later (none needed), and repairs hold with delay
   cells on the routed database.
 - Clock-pin slew: the worst clock pin at 53.9 ps at TT against 60 (signoff-x2; 74.4 ps before the clock ECO). Leaf
   buffers stand in the middle of their registers, far-sink buffers are BUFx4, and the route stage holds every
@@ -125,15 +124,16 @@ Closed:
 - Skew at port registers: 42.8 ps against 55.6 (signoff-x2), with the L2 link's clock gates on a branch of
   their own from the root cluster, a copy of a link gate for a far cluster of its registers, and wide gates
   balanced branch by branch (runs/tree-e.rst, runs/route-x.rst).
-- The ECO on the routed database (`make eco`): clock pins over their targets (three edits on route-x),
-  setup by SLVT swaps and then by later capture clocks, hold by delay cells. Its incremental detailed routes
+- The ECO on the routed database (`make eco`): clock pins over their targets (three edits on route-x and
+  route-z), setup by SLVT swaps and then by later capture clocks, hold by delay cells, then supply metal
+  joining the macro grids' M5 stripes between stacked macros (143 pieces on route-z) and one cell swap. Its incremental detailed routes
   run without the tree's non-default rules and retry a DRT-1231 stop (route-u routed both with no violation).
 - Data-pin slew, load and fanout at every corner: repair at global route keeps 35% of each limit in hand and
   runs again after the setup rounds (route-k: 27 pins over at SS).
 - Hold at scan inputs: the chains are stitched again by clock branch after the tree, and hold is repaired with
   the kit's delay cells before routing.
 - Every port is buffered, `scan_in[0]` included.
-- Idle power: 14.1% of the workload's standard-cell power at TT (limit 15%, route-x, with the tree's clocks
+- Idle power: 14.1% of the workload's standard-cell power at TT (limit 15%, route-z, with the tree's clocks
   propagated).
 - The hand-off views (`make views`): GDS, LEF abstract, late and early Liberty at SS and FF (the earliest
   clock-to-output in the early models, read with `read_liberty -min`), netlists, SPEF and SDC, with the
@@ -144,22 +144,27 @@ Closed:
   strap shares, SLVT share, outline, the floorplan (the stacking gap among its rules), the LEF abstract and the
   models against the block. The CI floorplan check stitches the chains on a copy of the global placement and
   fails on a chain count other than 12 or on broken or unbalanced chains (runs/ci-chains.rst). `make
-  check-insertion` judges the late arrival and fails on route-x (355.9 ps against 350).
+  check-insertion` judges the late arrival and fails on route-z (355.9 ps against 350).
 
 Open (each failure of sign-off is a row of signoff/pending):
 
-- Insertion delay with OCV: route-x's latest core register arrives at 355.9 ps late against 350 (331.6 ps
-  midway), after the clock ECO took it from 390.9 ps. The tree stage balances on late arrivals with chains
+- Insertion delay with OCV: route-z's latest core register arrives at 355.9 ps late against 350 (331.6 ps
+  midway), as on route-x, after the clock ECO took it from 390.9 ps. The tree stage balances on late arrivals with chains
   stopped at 350 ps, and the clock ECO aims at 347 ps late. On route-x's placement the cache_state sets of the
   north-east data-macro field, behind lifted gates, set the tail of the tree. One layout attempt has been made
   at the late aim; route-u's 341.6 ps midway was about 358.7 ps late by the derate alone, and more by the
   slews (runs/route-x.rst).
 
-- Static IR drop: 5.62% on VDD and 5.60% on VSS against 3% (signoff-x2; 5.45% and 5.39% on signoff-u), fed at every
-  supply pin, at the kit's macro power (66.01 mW). The drop lies along the straps at their shares (M6 14.2%, M7 25.0%). 3% would need
+- Static IR drop: route-x's 5.62% on VDD and 5.60% on VSS against 3% (signoff-x2) is over the 5.45% and 5.39%
+  listed for release 1.1 (signoff-u); route-z's figure was not read at this commit (signoff-z still running), and a preview
+  on a copy of route-x's database with the same pieces read 5.34% and 5.30%. The grid is fed at every supply pin, at the kit's
+  macro power (66.01 mW). The drop lies along the straps at their shares (M6 14.2%, M7 24.9%). 3% would need
   about 2.6 times the M7 metal, about 66% of its tracks (runs/grid-c.rst), so the requirements conflict here.
-  Three attempts are recorded: route-m's grid fed at the M7 ends (12.6% at the old macro power, 6.8%/7.6% at the
-  corrected one), the grid at its shares fed at every pin (route-q 5.6%/5.5%), and the same on route-t, route-tx and route-u.
+  The attempts are recorded: route-m's grid fed at the M7 ends (12.6% at the old macro power, 6.8%/7.6% at the
+  corrected one), the grid at its shares fed at every pin (route-q 5.6%/5.5%, and the same on route-t, route-tx
+  and route-u), the supply stage for weakly fed rail ends (route-y, not laid out) and the macro grids' M5
+  joined between stacked macros (route-z). The worst nodes are clock buffers on rail ends beside macro halos,
+  where every M5 track is taken.
 - The clock ECO's gate lift has never been routed. Run eco-c gave the stage targets below route-tx's figures
   (49 ps and 336 ps) on a copy of its database: seven edits, two of them registers hung on a nearby leaf net,
   routed with no violation, the latest register went from 341.6 to 330.2 ps, and sign-off's slack and clocks
@@ -265,7 +270,7 @@ cheaper or placed elsewhere.
 | `make bench` | the twelve testbench runs in Verilator |
 | `make place` | synthesis and the flow through detailed placement, with the layout picture |
 | `make cts`, `make route`, `make final` | the clock tree, the global and detailed route, and the final database with its GDS and picture |
-| `make eco` | the ECO on the routed database, each step in a session of its own: clock pins over 57 ps at TT or later than 347 ps late at SS mended by moving, sizing or re-hanging their leaf driver (flow/eco_clock.tcl); data-path cells on failing setup paths swapped to SLVT and input paths that miss hold against sign-off's reference swapped to RVT (flow/eco.tcl); registers still short of setup clocked later by buffers on their leaf net, then hold repaired with delay cells (flow/eco_repair.tcl); the macro grids' M5 stripes joined across the rows between stacked macros where M5 is free, supply metal only (flow/eco_grid.tcl); the GDS streamed again. `make eco-clock`, `make eco-setup`, `make eco-hold` and `make eco-grid` run one step |
+| `make eco` | the ECO on the routed database, each step in a session of its own: clock pins over 57 ps at TT or later than 347 ps late at SS mended by moving, sizing or re-hanging their leaf driver (flow/eco_clock.tcl); data-path cells on failing setup paths swapped to SLVT and input paths that miss hold against sign-off's reference swapped to RVT (flow/eco.tcl); registers still short of setup clocked later by buffers on their leaf net, then hold repaired with delay cells (flow/eco_repair.tcl); the macro grids' M5 stripes joined across the rows between stacked macros where M5 is free, supply metal only (flow/eco_grid.tcl), then the cell swaps that sign-off's timing of that metal asked for (flow/eco_grid_swaps.tsv); the GDS streamed again. `make eco-clock`, `make eco-setup`, `make eco-hold` and `make eco-grid` run one step |
 | `make views` | the hand-off views (GDS, LEF abstract, late and early Liberty at SS and FF, netlists, SPEF, SDC), one session a corner, checked against the block; `make views-update` copies the committed ones; `make power-report` adds the power and drop reports from the last sign-off run |
 | `make pictures`, `make images` | the floorplan, clock-tree and congestion pictures, and their copies in doc/images |
 | `make own-checks` | the project's own checks: `check-scan`, `four-state`, `check-idle`, `check-gds`, `check-straps`, `check-slvt`, `check-outline`, `check-insertion`; `make idle-ss` reports the idle ratio at SS too |
