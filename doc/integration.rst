@@ -823,10 +823,10 @@ Current and IR drop
      - -15.1
      - ``clkbuf_0__067208_`` (135.2, 91.3)
 
-Sign-off's ir check on route-z (signoff-z) had not ended when these notes were
-written. Sign-off of a copy of route-x's database with the same 143 pieces read
-5.3437% (33.7 mV) on VDD and 5.301% (33.4 mV) on VSS (runs/route-z.rst), and
-route-x's own sign-off (signoff-x2) 5.62% and 5.60%. The block's M6 and M7 straps stand at their shares (14.2% and
+Sign-off's ir check on route-z with the release bars (release-z) reads 5.3437%
+(33.7 mV) on VDD and 5.301% (33.4 mV) on VSS, with the worst node at the clock
+buffer ``clock_split_15`` (135.081, 106.65 um) on VDD and at
+``max_length18876`` (150.12, 119.88 um) on VSS. The block's M6 and M7 straps stand at their shares (14.2% and
 24.9% of the tracks), and the macro grids' M5 stripes are joined between
 stacked macros wherever that M5 is free (143 of 364 gaps).
 
@@ -999,13 +999,13 @@ fail on the block.
        against 420 ps.
      - route-z, ``make check-insertion``
    * - static IR drop, 3% per rail
-     - route-z not read at this commit; 5.34% on VDD and 5.30% on VSS on a copy of route-x with the same supply metal, fed at all
+     - 5.34% (33.7 mV) on VDD and 5.30% (33.4 mV) on VSS, fed at all
        164 supply pins of each net, with the macros at the kit's model power
        (66.01 mW in all at SS). The drop lies along the straps, which stand
        at their shares (M6 14.2%, M7 24.9%). 3% would need about 2.6 times the
        M7 metal, about 66% of its tracks against the 25% share, so the
        requirements' drop limit and strap shares conflict.
-     - signoff-z
+     - release-z
 
 For the chip's clock tree, the insertion figures above are the ones to balance
 against. For hold at the block's outputs, use the early models (see the timing

@@ -1199,12 +1199,12 @@ stripes carry part of the current, and sign-off measures less.
      - this one, with the macro stripes joined between stacked macros
      - every pin
      - 66.01 mW
-     - not read at this commit
-     - not read at this commit
+     - 5.34% (33.7 mV)
+     - 5.30% (33.4 mV)
 
 route-p and route-q are sign-off's power and ir checks on the final database,
-before any ECO; route-z is the sign-off step of the handed-off layout
-(signoff-z), after the ECO. The worst cells of route-q lie at mid-height of
+before any ECO; route-z is sign-off with the release bars on the handed-off
+layout (release-z), after the ECO. The worst cells of route-q lie at mid-height of
 the data field (``clock_split_44`` at 135.2, 106.1 um on VDD and ``clock_macro_4`` at 150.1,
 107.5 um on VSS). route-p's worst VSS cell stood on the rail beneath the tag
 copies, which the core's M5 stripes now reach.

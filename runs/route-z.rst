@@ -164,10 +164,10 @@ the layout after the ECO:
      - route-z (signoff-z)
    * - static drop, VDD
      - 5.6213% (35.4 mV at ``clock_split_15``)
-     - not read at this commit
+     - 5.3437% (33.7 mV at ``clock_split_15``, release-z)
    * - static drop, VSS
      - 5.5984% (35.3 mV at ``max_length18876``)
-     - not read at this commit
+     - 5.301% (33.4 mV at ``max_length18876``, release-z)
    * - power at SS
      - 66.01 mW
      - 66.01 mW

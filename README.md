@@ -26,9 +26,8 @@ took route-z's views, and release-z's rebuilt passed on them. The project's own 
 check-insertion` fails. Setup and hold are met at every corner in both modes (signoff-z's slack check). On route-x every clock pin
 was at or under 53.9 ps at TT and the port registers within 42.8 ps of the mean; signoff-z's clocks check had
 not ended at this commit. Two targets are missed: the insertion
-delay, 355.9 ps late to the latest core register against 350, and the static IR drop, which signoff-z had not read when this commit landed (5.34% on VDD and 5.30% on VSS
-in a preview sign-off of a copy of route-x's database with the same 143 pieces, against the 5.45% and 5.39%
-listed for release 1.1). Release 1.1 (commit 3fb8e3e,
+delay, 355.9 ps late to the latest core register against 350, and the static IR drop, 5.34% on VDD and 5.30% on VSS against 3% in release-z, under the 5.45% and 5.39%
+listed for release 1.1 (route-x: 5.62% and 5.60%). Release 1.1 (commit 3fb8e3e,
 run route-u) and release 1.0 (commit 4ad1ad0, run route-l) are described below.
 
 Most of the static drop is strap drop over the data-macro field. The supply stage that moves clock cells off
@@ -62,7 +61,7 @@ typical-only timing model, so paths through them are estimates in every timing f
 | coverage | 90% of lines and branches | 99.7% / 99.4%, every mutant killed | signoff-z |
 | idle standard-cell power over 1,000 idle cycles, judged at TT | at most 15% of the workload's | 14.1% at TT (2.208 of 15.701 mW, extracted parasitics, clocks propagated); at SS, not judged, the same windows gave 26.1% on route-t, where leakage at 100 C dominates the idle window | route-z `make check-idle`, route-t `make idle-ss` |
 | SLVT share of instances | at most 32% | 13.2% (10,306 of 78,003) | route-z, `make check-slvt` |
-| static IR drop per rail | 3% | fails on route-x: 5.62% on VDD (35.4 mV), 5.60% on VSS (35.3 mV), fed at all 164 supply pins of each net, at the kit's macro power (66.01 mW in all); route-z not read at this commit (signoff-z still running); 5.34% and 5.30% in a preview on a copy of route-x with the same pieces | signoff-x2, preview (runs/route-z.rst) |
+| static IR drop per rail | 3% | fails: 5.3437% on VDD (33.7 mV), 5.301% on VSS (33.4 mV), fed at all 164 supply pins of each net, at the kit's macro power (66.01 mW in all); under the 5.45% and 5.39% listed for release 1.1 (route-x: 5.62% and 5.60%) | release-z |
 | M6 / M7 strap track share | at most 15% / 25% | 14.2% / 24.9% | route-z, `make check-straps` |
 | outline and starting utilization | 1.2:1 at 48%, die at most 55,600 um2 | 1.2000:1, 48.35%, 257.256 x 214.380 um (55,151 um2) | route-z, `make check-outline`, signoff-z |
 | scan | 12 chains | 12 chains of 906 or 907 flip-flops; 1,035 shifts through every chain pass on the final netlist | route-z, `make check-scan` |
@@ -155,9 +154,8 @@ Open (each failure of sign-off is a row of signoff/pending):
   at the late aim; route-u's 341.6 ps midway was about 358.7 ps late by the derate alone, and more by the
   slews (runs/route-x.rst).
 
-- Static IR drop: route-x's 5.62% on VDD and 5.60% on VSS against 3% (signoff-x2) is over the 5.45% and 5.39%
-  listed for release 1.1 (signoff-u); route-z's figure was not read at this commit (signoff-z still running), and a preview
-  on a copy of route-x's database with the same pieces read 5.34% and 5.30%. The grid is fed at every supply pin, at the kit's
+- Static IR drop: 5.34% on VDD and 5.30% on VSS against 3% (release-z on route-z), under the 5.45% and 5.39%
+  listed for release 1.1 (signoff-u) and route-x's 5.62% and 5.60% (signoff-x2). The grid is fed at every supply pin, at the kit's
   macro power (66.01 mW). The drop lies along the straps at their shares (M6 14.2%, M7 24.9%). 3% would need
   about 2.6 times the M7 metal, about 66% of its tracks (runs/grid-c.rst), so the requirements conflict here.
   The attempts are recorded: route-m's grid fed at the M7 ends (12.6% at the old macro power, 6.8%/7.6% at the
